@@ -226,9 +226,9 @@ proc build_enable_tree {} {
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
-      set name scan_enable_${level}_$index
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
+      # A Verilog netlist keeps instances and nets in one namespace, so the two take different names.
+      set buffer [odb::dbInst_create $block $buffer_master scan_enable_buf_${level}_$index]
+      set net [odb::dbNet_create $block scan_enable_${level}_$index]
       foreach node $group {
         [lindex $node 0] connect $net
       }
