@@ -8,9 +8,10 @@ read_db $build/5_route.odb
 load_timing
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4 0.3
+# The same adjustments as the routing stage, for the nets that are routed again
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.4
 set_global_routing_layer_adjustment M5-M7 0.2
 
 # Read the parasitics of each corner

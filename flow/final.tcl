@@ -91,3 +91,11 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_clock_tree 80 30 60
 report_design_area
+
+# Save the routed layout picture
+# Batch runs have no display, so Qt draws offscreen.
+if {![info exists ::env(QT_QPA_PLATFORM)]} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+}
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/6_final.png
