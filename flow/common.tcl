@@ -1,13 +1,13 @@
 # Onawa-PIC flow settings
 
-set_thread_count 4
-
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
   return $default
 }
+
+set_thread_count [setting NUM_CORES 4]
 
 set design [setting DESIGN_NAME onawa_pic]
 set root [file normalize [file join [file dirname [info script]] ..]]

@@ -108,7 +108,27 @@ puts "eco: $cleared nets to route again"
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 if {$cleared} {
-    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+    # Clear the nets of pins that the router cannot reach, and route again
+    # On a routed database the router can stop with DRT-1231 on a pin of a net that the repair did
+    # not touch, once a neighbour has moved. Its output is held until the pass ends, so that the
+    # pins it names can be read.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1} message]
+        set router_output [utl::redirectStringEnd]
+        puts $router_output
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $router_output]
+        if {!$failed} break
+        if {$attempt == 3 || ![llength $pins]} {
+            error "eco: detailed route failed on attempt $attempt: $message"
+        }
+        foreach {line pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getWire] eq "NULL"} continue
+            puts "eco: routing [$net getName] again, for $pin"
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     set violations [llength [regexp -all -inline -line {^\s*violation type} \
         [read [set report [open $reports/5_eco_drc.rpt]]]]]
     close $report

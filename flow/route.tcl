@@ -31,9 +31,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.7
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.4
-foreach layer {M5 M6 M7} {
-    set_global_routing_layer_adjustment $layer 0.1
-}
 set_global_routing_layer_adjustment M5-M7 0.2
 
 if {"global" in $steps} {
@@ -54,8 +51,10 @@ if {"global" in $steps} {
     estimate_parasitics -global_routing
 
     # Repair setup at SS and hold at FF
+    # Hold at FF fell by 13.6 ps from global to detailed route in run 7, and hold buffers added on
+    # the routed database cost another full pass of the detailed router, so hold keeps 20 ps here.
     repair_timing -setup -setup_margin 0 -verbose
-    repair_timing -hold -hold_margin 5 -verbose
+    repair_timing -hold -hold_margin 20 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
