@@ -5,23 +5,27 @@ Each row is a run that decided something. Slack is at SS for setup and at FF
 for hold, in ps, from the run's own report. Area is the standard-cell area.
 A dash means that the stage was not reached or the figure not measured.
 
-=== ========= ================= ========= ========== ======== ======== ===== ========= ==========================
-Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Area um2  Record
-=== ========= ================= ========= ========== ======== ======== ===== ========= ==========================
-1   727e63e   synthesis         -324 (1)  -119,452   -        -        -     10,000    ``r01_first_synthesis.rst``
-2   179b034   synthesis         +66 (1)   0          -        -        -     10,864    ``r02_synthesis_operators.rst``
-3a  (2)       placement         -276      -114,119   -13.8    0        -     -         ``r03_placement.rst``
-3b  033a1f4   placement         -12.4     -161       -13.9    0        -     11,793 (3) ``r03_placement.rst``
-3c  fa46408   placement         -17.4     -245       -14.0    0        -     11,793 (3) ``r03_placement.rst``
-4   (2)       clock tree        -338      -143,000   +4.7     -        -     -         ``r04_first_clock_tree.rst``
-5   4f5fd84   clock tree        0.0       0          -34.0    -        -     -         ``r05_clock_tree.rst``
-6   4f5fd84   global route (4)  -1.6      -          +4.9     0        -     -         ``r06_first_route.rst``
-=== ========= ================= ========= ========== ======== ======== ===== ========= ==========================
+=== ========= ================= ========= ========== ======== ======== ===== =========== ==========================
+Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Area um2    Record
+=== ========= ================= ========= ========== ======== ======== ===== =========== ==========================
+1   727e63e   synthesis         -324 (1)  -119,452   -        -        -     10,000      ``r01_first_synthesis.rst``
+2   179b034   synthesis         +66 (1)   0          -        -        -     10,864      ``r02_synthesis_operators.rst``
+3a  (2)       placement         -276      -114,119   -13.8    0        -     -           ``r03_placement.rst``
+3b  033a1f4   placement         -12.4     -161       -13.9    0        -     11,793 (3)  ``r03_placement.rst``
+3c  fa46408   placement         -17.4     -245       -14.0    0        -     11,793 (3)  ``r03_placement.rst``
+4   (2)       clock tree        -338      -143,000   +4.7     -        -     -           ``r04_first_clock_tree.rst``
+5   4f5fd84   clock tree        0.0       0          -34.0    -        -     -           ``r05_clock_tree.rst``
+6   4f5fd84   global route (4)  -1.6      -          +4.9     0        -     -           ``r06_first_route.rst``
+7   44088d3   detailed route    +17.0     0          -8.9     0        0     13,401 (5)  ``r07_route.rst``
+8   3e0e8ee   ECO (6)           +17.0     0          -8.8     -        -     -           ``r08_first_eco.rst``
+=== ========= ================= ========= ========== ======== ======== ===== =========== ==========================
 
 (1) Synthesized netlist with an ideal clock and no wires. (2) Working tree
 before the CRC split, not committed. (3) At the start of placement, with scan
 flops. (4) Detailed routing started and did not finish; its first iteration
-left 23,744 violations.
+left 23,744 violations. (5) Design area less the eight SRAMs, from the
+final stage's report on the routed database. (6) Stopped in the detailed
+router with DRT-1231; the figures are from before the repair.
 
 ``signoff.csv`` is written by ``signoff run --record`` once a whole run has
 passed.
