@@ -120,9 +120,11 @@ views: $(BUILD)/6_final.odb
 	CORNERS=fast $(OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
 
 # Sign-off, then the project's own checks; both run before the verdict
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF= || status=1; \
 	exit $$status
 

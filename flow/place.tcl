@@ -17,6 +17,10 @@ write_db $build/3_1_place_gp.odb
 # Stitch the scan chains by location
 stitch_scan_chains $scan_chain_count
 
+# Buffer every port but the clock
+# Without them the first sign-off found s_seg_tvalid and the gated scan outputs meeting logic at the pin.
+buffer_ports
+
 # Repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design

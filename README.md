@@ -9,31 +9,34 @@ an 80-bit pixel stream, and rays that reach the opacity threshold are reported
 back to the sampler. The block is an ASAP7 hard macro at 1.0 GHz, a 3:1 strip
 of 366 x 122 um between the sampler array and the frame writer.
 
-![Placed layout](runs/excerpts/placed.png)
+![Routed layout](runs/excerpts/routed.png)
 
 The design is one level, `onawa_pic`, implemented flat, so flat timing across
 a hierarchy does not arise. It is **not signed off**. The RTL, bench,
-constraints and the flow through placement are complete and run in CI. The
-clock tree is built, and detailed routing and sign-off are still open (see
-Status).
+constraints and the flow through placement run in CI. The design has been
+routed at full size with no router violation, and the first sign-off of the
+routed layout (run 9) failed on hold at FF, port buffers and IR drop (see
+Status and `signoff/pending`).
 
 ## Targets
 
 Each figure names the run and commit that made it. Runs are recorded in
-`runs/`.
+`runs/`. Run 9 is sign-off on the routed database of run 7 without the ECO
+stage, which stopped in run 8.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz | placed WNS -17.4 ps (ideal clock); after global route -1.6 ps (estimated wires) | r03, fa46408; r06, 4f5fd84 |
-| Hold at FF | met | +4.9 ps after global route (estimated wires) | r06 global route, 4f5fd84 |
-| Throughput | 2 segments a cycle | 2.000 | bench `+test=workload`, CI run at fa46408 |
-| Notice latency | at most 24 cycles | 23 | bench, every run, CI run at fa46408 |
-| Cells | about 50,000, `RAYS` from 12 to 24 | 75,517 at `RAYS` = 16 (first synthesis); 88,053 at `RAYS` = 12 | r01, r02 |
-| Outline | 3:1 at 54% starting utilization | 366.12 x 122.04 um, 54.07% | r03 placement, fa46408 |
-| SLVT share | at most 32% of cells | 14.9% placed | r03 placement, fa46408 |
-| Skew | within 80 ps | 39.9 ps at SS, 27.1 ps at FF, before routing | r05 clock tree, 4f5fd84 |
-| IR drop | 3% per rail | not yet measured (sign-off has not run on a routed layout) | |
-| Sign-off | SIGNOFF PASS | not run: no routed layout yet; `--only lock,design,bench,coverage,mutants` and `--early` pass | CI at fa46408 |
+| Clock, SS 0.63 V 100 C | 1.0 GHz | setup +17.0 ps at SS, both modes met at every corner | r09 sign-off, route of 44088d3 |
+| Hold at FF | met | -8.8 ps on 12 ingress input paths (missed) | r09 sign-off, route of 44088d3 |
+| Throughput | 2 segments a cycle | 2.000 | r09 sign-off bench, `+test=workload` |
+| Notice latency | at most 24 cycles | 23 | r09 sign-off bench |
+| Cells | about 50,000, `RAYS` from 12 to 24 | 75,517 at `RAYS` = 16 (first synthesis); 88,045 at `RAYS` = 12 | r01, r02; r09 size check |
+| Outline | 3:1 at 54% starting utilization | 366.12 x 122.04 um, 54.07% | r09 own checks, floorplan of 44088d3 |
+| SLVT share | at most 32% of cells | 15.71% routed | r09 own checks |
+| Skew | within 80 ps | 49.3 ps at SS, 32.2 ps at FF, routed | r09 own checks |
+| Stall and broadcast nets | no exception, slack at both corners | setup +37.0 ps at SS, hold -1.7 ps at FF (missed) | r09 own checks |
+| IR drop | 3% per rail, SRAMs at 4 mW | 5.76% VDD, 5.03% VSS at 113 mW (missed) | r09 sign-off |
+| Sign-off | SIGNOFF PASS | FAIL: ir, slack (hold), electrical (port buffers), record; 25 checks pass | r09 sign-off |
 
 ## Status
 
@@ -47,17 +50,27 @@ Closed:
 - CI (`make ci`) green from a clean clone in 22 minutes.
 - RTL freeze at commit 33d1043, with the outline of 366.12 x 122.04 um
   (`doc/specification.rst`, RTL freeze).
-- Clock tree: 39.9 ps of skew at SS, setup met after repair, SRAMs clocked
-  early for their input hold (run 5).
+- Clock tree: 49.3 ps of skew at SS after routing, SRAMs clocked early for
+  their input hold (runs 5, 7).
+- Detailed routing at full size: 0 violations in five router iterations,
+  setup met (run 7).
+- In run 9, sign-off's function, logic, layout, deck and timing-constraint
+  checks pass on the routed layout, among them gatesim, equiv, rtl, routing,
+  drc and lvs.
 
 Open:
 
-- Detailed routing at full size: global routing has no overflow and meets
-  timing after repair (setup -1.6 ps at SS, hold +4.9 ps at FF), but the first
-  detailed route left 23,744 violations on a crowded M2 and did not finish
-  (run 6). ECO, GDS and the hand-off views follow it.
-- `make signoff` from a clean checkout has not run to a verdict yet, so
-  `signoff/pending` is not filled in.
+- Hold at FF on ingress inputs (-8.8 ps) and one broadcast path (-1.7 ps):
+  the hold ECO of run 8 stopped in the router with DRT-1231. The routing
+  stage now keeps 20 ps of hold margin and the ECO stage retries past
+  DRT-1231; neither has run yet.
+- Port buffers on `s_seg_tvalid` and `scan_out[*]`: `flow/place.tcl` now runs
+  `buffer_ports`, not yet rebuilt.
+- IR drop of 5.8% against 3%: the power grid needs more metal between M9
+  and the rails (run 9).
+- `make signoff` from a clean checkout has not run to a verdict, so
+  `runs/signoff.csv` does not exist yet. Each known miss is listed in
+  `signoff/pending`.
 
 ## Using the repository
 
