@@ -64,8 +64,29 @@ Diagnosis of the three sign-off misses:
 - Hold at FF. These are the same ingress inputs that the clock-tree stage
   left at -34 ps. They met hold at global route with 5 ps of margin and lost
   it in the detailed route. The routing stage now keeps 20 ps (run 8).
-- IR drop. The workload's power is 113 mW at the typical corner (32 mW of it
-  in the eight SRAMs at 4 mW each), 2.5 W/mm2 over the block. The drop map is
-  flat in x and grows from about 20 mV along the north edge to 37 to 40 mV
-  below y = 60 um, so most of the drop lies in the grid between M9 and the
-  rails rather than in reaching one spot. See the grid experiment below.
+- IR drop. The workload's power is 113 mW at the typical corner (55 mW of
+  it in the eight SRAMs, from their Liberty view and the stated 4 mW each),
+  2.5 W/mm2 over the block. The configuration fed each rail at one point a
+  bump (a 1.6 um square on each M9 strap at 43.2 um across and 40 um along),
+  so each point carried about 6 mA into 1.6 um of strap.
+
+Grid experiment: ``signoff run --only power,ir`` on the same database, with
+each bump fed over the 16 um length of its pad (five points 4 um apart on
+the strap, 135 points a rail) and no other change:
+
+=========== =================== ===================
+Rail        one point a bump    16 um pad a bump
+=========== =================== ===================
+VDD         5.76%, 40.3 mV      2.13%, 14.9 mV
+VSS         5.03%, 35.2 mV      2.17%, 15.2 mV
+=========== =================== ===================
+
+So most of the drop was the crowding of each bump's current into the strap
+next to one point, not the grid below M9. ``signoff/onawa_pic.toml`` now
+feeds each bump over its pad's length, and ``doc/integration.rst`` states
+that pad size and pitch as what the chip's power plan must provide. The grid
+itself is unchanged.
+
+Not checked in this run: the ECO stage, ``make signoff`` from a clean
+checkout, and the hand-off views (``make views``), which read the ECO
+stage's database.

@@ -16,7 +16,8 @@ a hierarchy does not arise. It is **not signed off**. The RTL, bench,
 constraints and the flow through placement run in CI. The design has been
 routed at full size with no router violation, and the first sign-off of the
 routed layout (run 9) failed on hold at FF, port buffers and IR drop (see
-Status and `signoff/pending`).
+Status and `signoff/pending`). The picture shows that routed layout, with the
+supply nets left out.
 
 ## Targets
 
@@ -35,8 +36,8 @@ stage, which stopped in run 8.
 | SLVT share | at most 32% of cells | 15.71% routed | r09 own checks |
 | Skew | within 80 ps | 49.3 ps at SS, 32.2 ps at FF, routed | r09 own checks |
 | Stall and broadcast nets | no exception, slack at both corners | setup +37.0 ps at SS, hold -1.7 ps at FF (missed) | r09 own checks |
-| IR drop | 3% per rail, SRAMs at 4 mW | 5.76% VDD, 5.03% VSS at 113 mW (missed) | r09 sign-off |
-| Sign-off | SIGNOFF PASS | FAIL: ir, slack (hold), electrical (port buffers), record; 25 checks pass | r09 sign-off |
+| IR drop | 3% per rail, SRAMs at 4 mW | 2.13% VDD, 2.17% VSS at 113 mW, fed through 16 um bump pads (5.76% and 5.03% fed at one point a bump) | r09 grid experiment, `--only power,ir` |
+| Sign-off | SIGNOFF PASS | FAIL: ir (one point a bump), slack (hold), electrical (port buffers), record; 25 checks pass | r09 sign-off |
 
 ## Status
 
@@ -66,8 +67,10 @@ Open:
   DRT-1231; neither has run yet.
 - Port buffers on `s_seg_tvalid` and `scan_out[*]`: `flow/place.tcl` now runs
   `buffer_ports`, not yet rebuilt.
-- IR drop of 5.8% against 3%: the power grid needs more metal between M9
-  and the rails (run 9).
+- IR drop: 5.8% against 3% in the whole sign-off run, where each bump fed
+  its strap at one point. Fed over the 16 um of each bump pad, the same layout
+  gives 2.2% (run 9), and `signoff/onawa_pic.toml` now does so, but no whole
+  run has confirmed it yet.
 - `make signoff` from a clean checkout has not run to a verdict, so
   `runs/signoff.csv` does not exist yet. Each known miss is listed in
   `signoff/pending`.
