@@ -48,7 +48,8 @@ Closed:
 - Full RTL at `RAYS` = 12, bench of eleven runs, mutants and coverage in CI.
 - Constraints by mode, synthesis, floorplan, power grid, scan swap and
   stitching, placement within 5% of the period at SS.
-- CI (`make ci`) green from a clean clone in 22 minutes.
+- CI (`make ci`) green from a clean clone in 15 minutes (commit 6a9a029,
+  with port buffers placed: setup WNS -9.9 ps at SS after placement).
 - RTL freeze at commit 33d1043, with the outline of 366.12 x 122.04 um
   (`doc/specification.rst`, RTL freeze).
 - Clock tree: 49.3 ps of skew at SS after routing, SRAMs clocked early for
