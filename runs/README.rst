@@ -19,6 +19,7 @@ Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Are
 7   44088d3   detailed route    +17.0     0          -8.9     0        0     13,401 (5)  ``r07_route.rst``
 8   3e0e8ee   ECO (6)           +17.0     0          -8.8     -        -     -           ``r08_first_eco.rst``
 9   3e0e8ee   sign-off (7)      +17.0     0          -8.8     0        0     13,249 (8)  ``r09_first_signoff.rst``
+10  d1fb78a   ECO (9)           +17.0     0          -8.8     -        -     -           ``r10_eco_retry.rst``
 === ========= ================= ========= ========== ======== ======== ===== =========== ==========================
 
 (1) Synthesized netlist with an ideal clock and no wires. (2) Working tree
@@ -28,7 +29,8 @@ left 23,744 violations. (5) Design area less the eight SRAMs, from the
 final stage's report on the routed database. (6) Stopped in the detailed
 router with DRT-1231; the figures are from before the repair. (7) Final
 stage and sign-off on the routed database of run 7, without the ECO stage;
-sign-off's own figures. (8) Sign-off's cell area.
+sign-off's own figures. (8) Sign-off's cell area. (9) Stopped in the
+second routing attempt; the figures are from before the repair.
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record``. No
 ``make signoff`` run has finished yet, so it does not exist.

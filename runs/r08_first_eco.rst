@@ -52,7 +52,7 @@ Diagnosis and fixes (commit d1fb78a):
   about three times longer than the machine allows. It now follows
   ``NUM_CORES``.
 
-None of the three has run yet. A sign-off run that was started on the routed
+Run 10 used the retry and the thread setting. The hold margin has not run yet. A sign-off run that was started on the routed
 database beside this ECO, to find the misses early, lost its routing check to
 the kernel's out-of-memory killer (the router's check took 10 GB beside the
 ECO's 35 GB) and is not counted.

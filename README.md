@@ -63,9 +63,10 @@ Closed:
 Open:
 
 - Hold at FF on ingress inputs (-8.8 ps) and one broadcast path (-1.7 ps):
-  the hold ECO of run 8 stopped in the router with DRT-1231. The routing
-  stage now keeps 20 ps of hold margin and the ECO stage retries past
-  DRT-1231; neither has run yet.
+  the hold ECO of run 8 stopped in the router with DRT-1231. The ECO stage
+  now clears the nets that DRT-1231 names and routes again, which took its
+  path in run 10 but was stopped before the second attempt ended. The routing
+  stage now keeps 20 ps of hold margin, which has not run yet.
 - Port buffers on `s_seg_tvalid` and `scan_out[*]`: `flow/place.tcl` now runs
   `buffer_ports`, not yet rebuilt.
 - IR drop: 5.8% against 3% in the whole sign-off run, where each bump fed
