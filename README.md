@@ -88,7 +88,7 @@ else is installed.
 |---|---|
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make place`, `make final` | the flow stage by stage, into `build/onawa_pic/` |
-| `make signoff` | every stage and the full `signoff run`, then the project's own checks |
+| `make signoff` | every stage and the full `signoff run`, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `NUM_CORES` sets the threads) |
 | `make own-checks` | scan shift, four-state reset check, SLVT share, utilization, stall and broadcast slack, clock skew |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
