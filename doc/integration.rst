@@ -58,13 +58,13 @@ strap of each rail through bump pads 43.2 um apart across the block and
 40 um along it, each pad 16 um long over its strap. The chip's power plan
 must feed the block at least that densely, because a feed at a single narrow
 point crowds the current into the strap beside it (5.8% of drop on the same
-layout, against 2.2% with the pads).
+layout in run 9, against 2.2% with the pads).
 
-The sign-off of run 9 gives 113 mW for the workload's segment phase at the
-typical corner, 55 mW of it in the SRAMs, and a static drop of 2.1% on
-``VDD`` and 2.2% on ``VSS`` with the pads above. Take these figures as
-estimates, since the SRAM's power comes from its Liberty view and the stated
-4 mW and not from a model of the array.
+The sign-off of run 12 gives 114.7 mW for the workload's segment phase at
+the typical corner, 54.7 mW of it in the SRAMs and 12.7 mW in the clock, and
+a static drop of 2.15% on ``VDD`` and 2.15% on ``VSS`` with the pads above.
+Take these figures as estimates, since the SRAM's power comes from its
+Liberty view and the stated 4 mW and not from a model of the array.
 
 Clock and reset
 ---------------

@@ -20,6 +20,8 @@ Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Are
 8   3e0e8ee   ECO (6)           +17.0     0          -8.8     -        -     -           ``r08_first_eco.rst``
 9   3e0e8ee   sign-off (7)      +17.0     0          -8.8     0        0     13,249 (8)  ``r09_first_signoff.rst``
 10  d1fb78a   ECO (9)           +17.0     0          -8.8     -        -     -           ``r10_eco_retry.rst``
+11  8cc3832   sign-off (10)     +1.6      0          +5.2     0        0     13,981 (8)  ``r11_clean_signoff.rst``
+12  8e92abc   sign-off (11)     +1.6      0          +5.2     0        0     13,981 (8)  ``r12_signoff.rst``
 === ========= ================= ========= ========== ======== ======== ===== =========== ==========================
 
 (1) Synthesized netlist with an ideal clock and no wires. (2) Working tree
@@ -30,7 +32,13 @@ final stage's report on the routed database. (6) Stopped in the detailed
 router with DRT-1231; the figures are from before the repair. (7) Final
 stage and sign-off on the routed database of run 7, without the ECO stage;
 sign-off's own figures. (8) Sign-off's cell area. (9) Stopped in the
-second routing attempt; the figures are from before the repair.
+second routing attempt; the figures are from before the repair. (10) ``make
+signoff`` from a clean checkout, every stage with the ECO; sign-off's
+figures; DRC is sign-off's deck, while the ECO stage's router ended with 837
+markers of the clock nets' non-default spacing (see the record). Its verdict
+failed only on five pending rows that nothing failed any more. (11) ``make
+signoff`` after those rows were removed, on the layout of run 11: no stage's
+inputs had changed, so no stage ran again.
 
-``signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record``. No
-``make signoff`` run has finished yet, so it does not exist.
+``signoff.csv`` holds sign-off's figures of run 11, written by ``make signoff
+SIGNOFF_ARGS=--record``; sign-off's record check holds later runs to it.

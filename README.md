@@ -12,32 +12,32 @@ of 366 x 122 um between the sampler array and the frame writer.
 ![Routed layout](runs/excerpts/routed.png)
 
 The design is one level, `onawa_pic`, implemented flat, so flat timing across
-a hierarchy does not arise. It is **not signed off**. The RTL, bench,
-constraints and the flow through placement run in CI. The design has been
-routed at full size with no router violation, and the first sign-off of the
-routed layout (run 9) failed on hold at FF, port buffers and IR drop (see
-Status and `signoff/pending`). The picture shows that routed layout, with the
-supply nets left out.
+a hierarchy does not arise. It is **signed off**: `make signoff` at commit
+8e92abc gave SIGNOFF PASS (29 checks passed, 5 not applicable) and the
+project's own checks passed (run 12). The layout it judged was built by
+`make signoff` from a clean checkout of 8cc3832 (run 11, 3 h 45 min on 12
+threads); 8e92abc changes no input of any stage, so no stage ran again. A
+full rebuild from a clean checkout of a later commit has not been run. The
+picture shows that routed layout, with the supply nets left out.
 
 ## Targets
 
 Each figure names the run and commit that made it. Runs are recorded in
-`runs/`. Run 9 is sign-off on the routed database of run 7 without the ECO
-stage, which stopped in run 8.
+`runs/`; sign-off's recorded figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz | setup +17.0 ps at SS, both modes met at every corner | r09 sign-off, route of 44088d3 |
-| Hold at FF | met | -8.8 ps on 12 ingress input paths (missed) | r09 sign-off, route of 44088d3 |
-| Throughput | 2 segments a cycle | 2.000 | r09 sign-off bench, `+test=workload` |
-| Notice latency | at most 24 cycles | 23 | r09 sign-off bench |
-| Cells | about 50,000, `RAYS` from 12 to 24 | 75,517 at `RAYS` = 16 (first synthesis); 88,045 at `RAYS` = 12 | r01, r02; r09 size check |
-| Outline | 3:1 at 54% starting utilization | 366.12 x 122.04 um, 54.07% | r09 own checks, floorplan of 44088d3 |
-| SLVT share | at most 32% of cells | 15.71% routed | r09 own checks |
-| Skew | within 80 ps | 49.3 ps at SS, 32.2 ps at FF, routed | r09 own checks |
-| Stall and broadcast nets | no exception, slack at both corners | setup +37.0 ps at SS, hold -1.7 ps at FF (missed) | r09 own checks |
-| IR drop | 3% per rail, SRAMs at 4 mW | 2.13% VDD, 2.17% VSS at 113 mW, fed through 16 um bump pads (5.76% and 5.03% fed at one point a bump) | r09 grid experiment, `--only power,ir` |
-| Sign-off | SIGNOFF PASS | FAIL: ir (one point a bump), slack (hold), electrical (port buffers), record; 25 checks pass | r09 sign-off |
+| Clock, SS 0.63 V 100 C | 1.0 GHz | setup +1.6 ps at SS (func), +151.0 ps (shift); met in both modes at every corner | r12 sign-off, layout of r11 (8cc3832) |
+| Hold | met at every corner | +5.2 ps at FF, +11.2 ps at TT, +22.1 ps at SS, both modes | r12 sign-off |
+| Throughput | 2 segments a cycle | 2.000 | r12 sign-off bench, `+test=workload` |
+| Notice latency | at most 24 cycles | 23 | r12 sign-off bench |
+| Cells | about 50,000, `RAYS` from 12 to 24 | 75,517 at `RAYS` = 16 (first synthesis); 88,045 synthesized and 81,044 logic cells routed at `RAYS` = 12, the lowest setting and so the nearest to the estimate | r01, r02; r12 size check |
+| Outline | 3:1 at 54% starting utilization | 366.12 x 122.04 um, 54.07% | r12 own checks |
+| SLVT share | at most 32% of cells | 14.63% routed | r12 own checks |
+| Skew | within 80 ps | 50.8 ps (sign-off); 40.1 ps at SS, 31.7 at TT, 27.6 at FF over the flops (own check) | r12 sign-off and own checks |
+| Stall and broadcast nets | no exception, slack at both corners | setup +30.6 ps at SS, hold +6.9 ps at FF | r12 own checks |
+| IR drop | 3% per rail, SRAMs at 4 mW | 2.15% VDD, 2.15% VSS at 114.7 mW (estimate: SRAM power from its Liberty view and 4 mW), fed through 16 um bump pads | r12 sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, own checks pass | r12, commit 8e92abc |
 
 ## Status
 
@@ -47,35 +47,37 @@ Closed:
   (`doc/design_review.rst`), reference model and generated cases.
 - Full RTL at `RAYS` = 12, bench of eleven runs, mutants and coverage in CI.
 - Constraints by mode, synthesis, floorplan, power grid, scan swap and
-  stitching, placement within 5% of the period at SS.
-- CI (`make ci`) green from a clean clone in 15 minutes (commit 6a9a029,
-  with port buffers placed: setup WNS -9.9 ps at SS after placement).
+  stitching, port buffers, placement within 5% of the period at SS.
+- CI (`make ci`) green from a clean clone in 15 minutes (commit 6a9a029).
 - RTL freeze at commit 33d1043, with the outline of 366.12 x 122.04 um
   (`doc/specification.rst`, RTL freeze).
-- Clock tree: 49.3 ps of skew at SS after routing, SRAMs clocked early for
-  their input hold (runs 5, 7).
-- Detailed routing at full size: 0 violations in five router iterations,
-  setup met (run 7).
-- In run 9, sign-off's function, logic, layout, deck and timing-constraint
-  checks pass on the routed layout, among them gatesim, equiv, rtl, routing,
-  drc and lvs.
+- Clock tree with the SRAMs clocked early for their input hold, routing with
+  no overflow and 0 router violations, ECO (its router's markers are listed
+  under Open), fill and GDS, all from a clean checkout in one `make signoff`
+  (run 11).
+- Sign-off: SIGNOFF PASS in both modes at every corner, and the own checks
+  (scan shift through the 8 chains, four-state reset, SLVT share,
+  utilization, stall and broadcast slack, clock skew) pass (run 12).
+- Hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) are built by
+  `make views` into `build/onawa_pic/views` (`doc/integration.rst`).
 
-Open:
+Open (none of these fails a check; each is a weakness to know):
 
-- Hold at FF on ingress inputs (-8.8 ps) and one broadcast path (-1.7 ps):
-  the hold ECO of run 8 stopped in the router with DRT-1231. The ECO stage
-  now clears the nets that DRT-1231 names and routes again, which took its
-  path in run 10 but was stopped before the second attempt ended. The routing
-  stage now keeps 20 ps of hold margin, which has not run yet.
-- Port buffers on `s_seg_tvalid` and `scan_out[*]`: `flow/place.tcl` now runs
-  `buffer_ports`, not yet rebuilt.
-- IR drop: 5.8% against 3% in the whole sign-off run, where each bump fed
-  its strap at one point. Fed over the 16 um of each bump pad, the same layout
-  gives 2.2% (run 9), and `signoff/onawa_pic.toml` now does so, but no whole
-  run has confirmed it yet.
-- `make signoff` from a clean checkout has not run to a verdict, so
-  `runs/signoff.csv` does not exist yet. Each known miss is listed in
-  `signoff/pending`.
+- Setup has only 1.6 ps of slack at SS.
+- The ECO stage's router ended with 837 markers, 835 of them spacings on
+  M1 and M2 between clock nets and the rails. 811 lie between the LEF's
+  18 nm and the clock tree's non-default 36 nm; sign-off holds those nets to
+  the LEF's spacing and passed, and its deck passed on two draws of 97 of
+  481 windows. The stage writes its database without failing on markers
+  (runs 11 and 12).
+- The detailed router on the routed database stops with DRT-1231 on a pin
+  that the repair did not touch; the ECO stage clears that net and routes
+  again, which costs a second router pass (65 min in run 11).
+- At global route the hold repair makes one visit to each endpoint, since
+  its pass limit counts endpoints; 20 ps of margin was asked and 5.1 ps
+  reached (run 11).
+- Sign-off's deck ran on about two fifths of the die (two draws of 97
+  windows), not on all of it.
 
 ## Using the repository
 
@@ -88,7 +90,7 @@ else is installed.
 |---|---|
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make place`, `make final` | the flow stage by stage, into `build/onawa_pic/` |
-| `make signoff` | every stage and the full `signoff run`, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `NUM_CORES` sets the threads) |
+| `make signoff` | every stage and the full `signoff run`, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `NUM_CORES` sets the threads; about 4 h on 12 threads and 40 GB at the detailed router) |
 | `make own-checks` | scan shift, four-state reset check, SLVT share, utilization, stall and broadcast slack, clock skew |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
