@@ -48,7 +48,8 @@ Closed:
 - Full RTL at `RAYS` = 12, bench of eleven runs, mutants and coverage in CI.
 - Constraints by mode, synthesis, floorplan, power grid, scan swap and
   stitching, port buffers, placement within 5% of the period at SS.
-- CI (`make ci`) green from a clean clone in 15 minutes (commit 6a9a029).
+- CI (`.ci/run`, which calls `make ci`) green from a clean clone with an empty
+  `HOME` in 14 minutes (commit eb8b093).
 - RTL freeze at commit 33d1043, with the outline of 366.12 x 122.04 um
   (`doc/specification.rst`, RTL freeze).
 - Clock tree with the SRAMs clocked early for their input hold, routing with
