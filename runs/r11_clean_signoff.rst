@@ -97,7 +97,7 @@ have. Sign-off's routing check (no marker, open or short) and its drc deck on
 97 of 481 windows passed on the resulting layout (below), so the markers are
 taken as the router's own spacing of the non-default rule, not a breach of
 the kit's rules; this is an inference, not a full-chip check. See the
-windows drawn with ``--seed 2`` in run 12.
+windows drawn with ``--seed 2`` and ``--seed 3`` in run 12.
 
 Sign-off
 --------

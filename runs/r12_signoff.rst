@@ -54,11 +54,18 @@ Other draws of the deck
 -----------------------
 
 Sign-off's drc runs the kit's deck on 97 of the die's 481 windows. To look at
-other windows, ``signoff run --only drc --seed 2 -j 4`` was run on the same
-GDS in a folder of its own: ``PASS drc 3 of 3 items passed`` on another draw
-of 97 windows (44,072 markers in 15 rules that stock blocks break too, not
-judged). About two fifths of the die has now been through the deck; the rest
-has not.
+other windows, ``signoff run --only drc`` was run twice more on the same GDS,
+each in a folder of its own:
+
+.. code-block:: text
+
+   --seed 2 -j 4:   PASS  drc  3 of 3 items passed, 927 s  (44,072 markers in 15 stock rules, not judged)
+   --seed 3 -j 12:  PASS  drc  3 of 3 items passed, 384 s  (41,318 markers in 17 stock rules, not judged)
+
+Three draws of 97 windows have passed. The draws can overlap, and the
+windows' bounds could not be read back from the clipped GDS files with any
+confidence, so how much of the die they cover together, and whether they
+include the ECO router's markers below, was not established.
 
 What stays open
 ---------------
@@ -69,7 +76,7 @@ What stays open
   their spacing lies between the LEF's 18 nm and the rule's 36 nm; they are
   on clock nets beside cell pins and rails. Sign-off's routing check holds
   those nets to the LEF's spacing, as its note says, and passed, and its deck
-  found no breach in the windows it ran. The other 26 markers (23 on M1 of
+  found no breach in the windows it ran (three draws). The other 26 markers (23 on M1 of
   7 or 8 nm by 18 nm, 1 on M2 of 1 by 18 nm, and 2 rechecks) were not looked
   at one by one; that their spacing is the 18 nm side is an inference. The
   stage wrote its database without failing on the markers.

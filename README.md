@@ -68,8 +68,8 @@ Open (none of these fails a check; each is a weakness to know):
 - The ECO stage's router ended with 837 markers, 835 of them spacings on
   M1 and M2 between clock nets and the rails. 811 lie between the LEF's
   18 nm and the clock tree's non-default 36 nm; sign-off holds those nets to
-  the LEF's spacing and passed, and its deck passed on two draws of 97 of
-  481 windows. The stage writes its database without failing on markers
+  the LEF's spacing and passed, and its deck passed on three draws of 97 of
+  481 windows, which may not include the markers. The stage writes its database without failing on markers
   (runs 11 and 12).
 - The detailed router on the routed database stops with DRT-1231 on a pin
   that the repair did not touch; the ECO stage clears that net and routes
@@ -77,8 +77,9 @@ Open (none of these fails a check; each is a weakness to know):
 - At global route the hold repair makes one visit to each endpoint, since
   its pass limit counts endpoints; 20 ps of margin was asked and 5.1 ps
   reached (run 11).
-- Sign-off's deck ran on about two fifths of the die (two draws of 97
-  windows), not on all of it.
+- Sign-off's deck ran on three draws of 97 of the die's 481 windows, not on
+  all of it; how much of the die the draws cover together was not
+  established.
 
 ## Using the repository
 
