@@ -44,9 +44,18 @@ STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl eco
 FLOW_HELPERS := $(filter-out $(STAGE_SCRIPTS) flow/cells.tcl flow/views.tcl,$(wildcard flow/*.tcl)) \
 	$(wildcard scripts/clock_skew.tcl)
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+# Each stage's wall time and peak memory go to logs/STAGE.time
+STAGE_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(LOGS)/$(basename $(@F)).time
 
 # Redo a stage when the content of its inputs changes
 # The stamp holds a hash of the inputs and is rewritten only when that hash differs, so its date moves only then.
+# Besides the files, it holds the settings that the stage scripts read from the environment and the tool's
+# version, since the thread count and each margin change the result.
+FLOW_SETTING_NAMES := CORNERS ROUTE_STEPS ROUTE_SETUP_GATE ROUTE_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+	ECO_HOLD_SETUP_MARGIN
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) $(foreach name,$(FLOW_SETTING_NAMES),$(name)=$($(name))) \
+	DONT_USE=$(DONT_USE) OPENROAD=$(OPENROAD_VERSION)
 define inputs_hash
 	@mkdir -p $(STAMPS) $(LOGS)
 	@{ $(if $(2),echo '$(2)';) sha256sum $(1); } > $@.new
@@ -66,7 +75,7 @@ $(STAMPS)/synth.sum: $(RTL) flow/config.mk $(FLOW_SDC) FORCE
 $(NETLIST): $(STAMPS)/synth.sum
 	rm -f $@
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(STAGE_TIME) $(ORFS) synth
 	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
 
 cells: $(NETLIST)
@@ -80,40 +89,40 @@ eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb
 
 $(STAMPS)/floorplan.sum: flow/floorplan.tcl $(FLOW_HELPERS) $(NETLIST) FORCE
-	$(call inputs_hash,flow/floorplan.tcl $(FLOW_HELPERS) $(NETLIST) $(FLOW_SDC))
+	$(call inputs_hash,flow/floorplan.tcl $(FLOW_HELPERS) $(NETLIST) $(FLOW_SDC),$(FLOW_SETTINGS))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
+	$(STAGE_TIME) $(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
 
 $(STAMPS)/place.sum: flow/place.tcl $(FLOW_HELPERS) $(BUILD)/2_floorplan.odb FORCE
-	$(call inputs_hash,flow/place.tcl $(FLOW_HELPERS) $(BUILD)/2_floorplan.odb $(FLOW_SDC))
+	$(call inputs_hash,flow/place.tcl $(FLOW_HELPERS) $(BUILD)/2_floorplan.odb $(FLOW_SDC),$(FLOW_SETTINGS))
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.sum
-	$(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl
+	$(STAGE_TIME) $(OPENROAD) -log $(LOGS)/3_place.log flow/place.tcl
 
 $(STAMPS)/cts.sum: flow/cts.tcl $(FLOW_HELPERS) $(BUILD)/3_place.odb FORCE
-	$(call inputs_hash,flow/cts.tcl $(FLOW_HELPERS) $(BUILD)/3_place.odb $(FLOW_SDC))
+	$(call inputs_hash,flow/cts.tcl $(FLOW_HELPERS) $(BUILD)/3_place.odb $(FLOW_SDC),$(FLOW_SETTINGS))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
-	$(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
+	$(STAGE_TIME) $(OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
 
 $(STAMPS)/route.sum: flow/route.tcl $(FLOW_HELPERS) $(BUILD)/4_cts.odb FORCE
-	$(call inputs_hash,flow/route.tcl $(FLOW_HELPERS) $(BUILD)/4_cts.odb $(FLOW_SDC))
+	$(call inputs_hash,flow/route.tcl $(FLOW_HELPERS) $(BUILD)/4_cts.odb $(FLOW_SDC),$(FLOW_SETTINGS))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sum
-	$(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
+	$(STAGE_TIME) $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
 $(STAMPS)/eco.sum: flow/eco.tcl $(FLOW_HELPERS) $(BUILD)/5_route.odb FORCE
-	$(call inputs_hash,flow/eco.tcl $(FLOW_HELPERS) $(BUILD)/5_route.odb $(FLOW_SDC))
+	$(call inputs_hash,flow/eco.tcl $(FLOW_HELPERS) $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(FLOW_SDC),$(FLOW_SETTINGS))
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sum
-	$(OPENROAD) -log $(LOGS)/5_eco.log flow/eco.tcl
+	$(STAGE_TIME) $(OPENROAD) -log $(LOGS)/5_eco.log flow/eco.tcl
 
 $(STAMPS)/final.sum: flow/final.tcl $(FLOW_HELPERS) $(BUILD)/5_eco.odb FORCE
-	$(call inputs_hash,flow/final.tcl $(FLOW_HELPERS) $(BUILD)/5_eco.odb $(FLOW_SDC))
+	$(call inputs_hash,flow/final.tcl $(FLOW_HELPERS) $(BUILD)/5_eco.odb $(FLOW_SDC),$(FLOW_SETTINGS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sum
-	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+	$(STAGE_TIME) $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
 views: $(BUILD)/6_final.odb
 	CORNERS=slow $(OPENROAD) -log $(LOGS)/views_slow.log flow/views.tcl
@@ -126,6 +135,7 @@ signoff: final views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF= || status=1; \
+	$(MAKE) --no-print-directory worst-paths CHECK_SPEF= || status=1; \
 	exit $$status
 
 clean:

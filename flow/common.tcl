@@ -73,3 +73,20 @@ proc load_timing {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 }
+
+# Count the markers in a detailed router's report
+# A report that is missing or has an entry that does not parse counts as a failure.
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "router report $report is missing"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers [llength [regexp -all -inline -line {^violation type:} $text]]
+  set boxes [llength [regexp -all -inline -line {^\s*bbox = } $text]]
+  if {$boxes != $markers} {
+    error "router report $report: $markers markers but $boxes boxes"
+  }
+  return $markers
+}

@@ -280,10 +280,16 @@ puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_master [[ord::get_db] findMaster $clock_buffer]
 repair_clock_inverters
+# The tree's nets keep the default rule. With the tree's own non-default rule (double spacing), the
+# routing stage ended clean, but the ECO stage's router, reading the routed database back, held the
+# pin-access wires of those nets on M1 and M2 to 36 nm from the rails and left 835 markers on wires
+# that no repair had touched (run 11). Ripping up their neighbours then stopped it with DRT-1231 on a
+# scan-enable pin 2 um from such markers. Sign-off holds every net to the LEF's spacing.
 clock_tree_synthesis \
     -buf_list $clock_buffer \
     -root_buf $clock_buffer \
-    -sink_clustering_enable
+    -sink_clustering_enable \
+    -apply_ndr none
 
 # Buffer the clock pin
 # The tree's root lies at the middle of the strip, far from the pin on the west edge. A buffer at the

@@ -15,17 +15,16 @@ set_global_routing_layer_adjustment M4 0.4
 set_global_routing_layer_adjustment M5-M7 0.2
 
 # Read the parasitics of each corner
-# Sign-off's own extraction is taken where a sign-off run has left one. Otherwise the routed stage's is.
+# The routing stage's own extraction, so that the stage follows from its inputs alone. Sign-off's
+# extraction, which a sign-off run may have left in the build folder, is not read: with it a rebuild in
+# a used folder took another path than a clean one.
 proc read_parasitics {} {
-    global root design build
-    set signoff_parasitics [setting ECO_PARASITICS $root/build/signoff/$design/parasitics]
-    foreach corner {slow fast} process {SS FF} {
-        set spef $signoff_parasitics/$process.spef
-        if {![file exists $spef]} { set spef $build/5_route.spef }
+    global build
+    foreach corner {slow fast} {
+        set spef $build/5_route.spef
+        if {![file exists $spef]} { error "eco: $spef is missing" }
         puts "eco: $corner parasitics from $spef"
-        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
         read_spef -corner $corner $spef
-        sta::set_path_divider /
     }
 }
 read_parasitics
@@ -58,10 +57,16 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [cell_state $inst] }
 
 # Repair slew, setup and hold
+# Setup keeps 12 ps at SS, so that a later metal-only ECO has room. In run 11 only five endpoints were
+# under 11 ps on the routed design, and the wall of paths began near 20 ps. The repair only sizes cells,
+# swaps pins and changes threshold voltage: rebuffering a routed net failed (RSZ-0075) and then crashed
+# the repair. The hold repair may not take setup below 10 ps.
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 5] -verbose
+repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 12] -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 5] -setup_margin [setting ECO_HOLD_SETUP_MARGIN 10] \
+    -max_passes 200000 -verbose
 
 # Legalize only the new and resized cells
 set locked {}
@@ -109,10 +114,15 @@ puts "eco: $cleared nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 if {$cleared} {
     # Clear the nets of pins that the router cannot reach, and route again
-    # On a routed database the router can stop with DRT-1231 on a pin of a net that the repair did
-    # not touch, once a neighbour has moved. Its output is held until the pass ends, so that the
+    # In run 11 the router stopped with DRT-1231 on the scan-enable pin of a flop that no repair had
+    # touched and whose neighbours had not moved. It was 2 um from markers that the router had found
+    # on clock wires it read back (see cts.tcl), and a worker that rips up the nets around a marker
+    # routes them again from pins whose access points the read-back design lacks. The tree now has no
+    # non-default rule, so no such markers are expected; the retry stays for a pin that still lacks
+    # an access point, and names it in the log. Its output is held until the pass ends, so that the
     # pins it names can be read.
     for {set attempt 1} {1} {incr attempt} {
+        file delete -force $reports/5_eco_drc.rpt
         utl::redirectStringBegin
         set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1} message]
         set router_output [utl::redirectStringEnd]
@@ -129,10 +139,13 @@ if {$cleared} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    set violations [llength [regexp -all -inline -line {^\s*violation type} \
-        [read [set report [open $reports/5_eco_drc.rpt]]]]]
-    close $report
+    set violations [router_markers $reports/5_eco_drc.rpt]
     puts "eco: $violations violations after detailed route"
+    # A repaired database with markers is kept apart for a look, and the stage fails.
+    if {$violations} {
+        write_db $build/5_eco_markers.odb
+        error "eco: the detailed router left $violations markers (reports/5_eco_drc.rpt)"
+    }
 }
 
 # Save the repaired stage

@@ -51,10 +51,15 @@ if {"global" in $steps} {
     estimate_parasitics -global_routing
 
     # Repair setup at SS and hold at FF
-    # Hold at FF fell by 13.6 ps from global to detailed route in run 7, and hold buffers added on
-    # the routed database cost another full pass of the detailed router, so hold keeps 20 ps here.
+    # Hold at FF fell from global to detailed route by 13.6 ps in run 7 and by 5.0 ps in run 11, and
+    # hold buffers added on the routed database cost another pass of the detailed router, so hold
+    # keeps 15 ps here: the larger loss, rounded up. -max_passes counts endpoint visits, not rounds:
+    # at its default of 10,000 the repair of run 11 stopped after one visit of its 10,035 endpoints
+    # and reached 5.1 ps of the 20 asked; 50,000 allows five visits of each. Hold buffers may not take a path's setup slack below zero
+    # (-setup_margin 0, the estimate here reads setup about 17 ps worse than the routed design), so
+    # buffers on scan inputs do not spend the setup of the functional paths that share their drivers.
     repair_timing -setup -setup_margin 0 -verbose
-    repair_timing -hold -hold_margin 20 -verbose
+    repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN 15] -setup_margin 0 -max_passes 50000 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
@@ -84,14 +89,18 @@ if {"global" in $steps} {
 
 if {"detailed" in $steps} {
     # Route in detail
+    file delete -force $reports/5_route_drc.rpt
     detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
-    set violations [llength [regexp -all -inline -line {^\s*violation type} \
-        [read [set report [open $reports/5_route_drc.rpt]]]]]
-    close $report
+    set violations [router_markers $reports/5_route_drc.rpt]
     puts "route: $violations violations after detailed route"
 
-    # Save the routed stage
-    # The database is written before extraction, which drops the router's patches.
+    # Save the routed stage, or stop on a marker
+    # The database is written before extraction, which drops the router's patches. A routed database
+    # with markers is kept apart for a look, and the stage fails.
+    if {$violations} {
+        write_db $build/5_route_markers.odb
+        error "route: the detailed router left $violations markers (reports/5_route_drc.rpt)"
+    }
     write_db $build/5_route.odb
 
     # Time the routed design on its own extraction
