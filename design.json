@@ -19,6 +19,7 @@
   "bench": {
     "top": "onawa_pic_tb",
     "files": ["tb/onawa_pic_tb.sv"],
+    "defines": ["ONAWA_STALL_CHECK"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 2,

@@ -8,7 +8,7 @@ CHECK_NETLIST ?= $(CHECK_BUILD)/6_final.v
 CHECK_SPEF ?= $(CHECK_BUILD)/6_final.spef
 XCHECK_DESIGNS ?= rtl $(CHECK_BUILD)/1_synth.v $(CHECK_NETLIST)
 
-.PHONY: own-checks scan-shift xcheck vt-mix utilization stall-slack clock-skew
+.PHONY: own-checks scan-shift xcheck vt-mix utilization stall-slack clock-skew worst-paths
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -53,5 +53,16 @@ clock-skew:
 	  CLOCK_SKEW_DATABASE=$(CHECK_DATABASE) CLOCK_SKEW_SDC=constraints/$$mode.sdc \
 	    $(if $(CHECK_SPEF),CLOCK_SKEW_SPEF=$(CHECK_SPEF)) \
 	    $(CHECK_OPENROAD) -log $(CHECK_LOGS)/clock_skew_$$mode.log scripts/clock_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+# List the worst setup paths at SS and hold paths at FF for the run record
+worst-paths:
+	@mkdir -p $(CHECK_LOGS)
+	status=0; \
+	for corner in SS FF; do \
+	  WORST_PATHS_CORNER=$$corner WORST_PATHS_DATABASE=$(CHECK_DATABASE) \
+	    $(if $(CHECK_SPEF),WORST_PATHS_SPEF=$(CHECK_SPEF)) WORST_PATHS_OUT=$(CHECK_LOGS)/worst_paths_$$corner.txt \
+	    $(CHECK_OPENROAD) -log $(CHECK_LOGS)/worst_paths_$$corner.log scripts/worst_paths.tcl || status=1; \
 	done; \
 	exit $$status

@@ -74,3 +74,9 @@ min = 2.0
 [[goal]]
 figure = "bench_notice_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: a 366.12 x 122.04 um die, 3:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44680
+max = 44682

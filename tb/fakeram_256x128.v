@@ -32,4 +32,14 @@ module fakeram_256x128 (
     end
   end
 
+`ifdef ONAWA_STALL_CHECK
+  // Refuse an access in a stalled cycle
+  // The top-level bench marks the cycles in which the global stall is high. Every chip enable must
+  // carry the stall, so a read there would repeat one that has already been taken.
+  always @(posedge clk) begin
+    if (onawa_pic_tb.sram_stalled && ce_in !== 1'b0)
+      $error("%m: macro accessed in a stalled cycle (ce_in = %b)", ce_in);
+  end
+`endif
+
 endmodule

@@ -212,6 +212,11 @@ module onawa_pic_tb;
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle_count);
     $display("FIGURE notice_latency_cycles %0d", max_latency);
+`ifdef ONAWA_STALL_CHECK
+    $display("onawa_pic_tb: %0d stalled cycles checked at the SRAM chip enables", sram_stalled_cycles);
+`else
+    fail("the SRAM models were built without ONAWA_STALL_CHECK, so no stalled cycle was checked");
+`endif
     if (error_count == 0) begin
       $display("onawa_pic_tb: %0d checked phases, %0d cycles, worst notice latency %0d", checked_phases,
                cycle_count, max_latency);
@@ -773,6 +778,18 @@ module onawa_pic_tb;
     end
     term_idx[lane]++;
   endtask
+
+  // mark stalled cycles for the SRAM models
+  // Outside reset s_seg_tready is the inverse of the global stall, so from the fourth edge after reset a
+  // low ready marks a cycle in which no macro may be accessed. The flag changes on the falling edge, so
+  // the models read it steady at the rising one.
+  bit sram_stalled = 1'b0;
+  int sram_stalled_cycles = 0;
+  always @(negedge clk) begin
+    sram_stalled = live && high_run >= 4 && s_seg_tready === 1'b0;
+    if (sram_stalled)
+      sram_stalled_cycles++;
+  end
 
   // port monitor
   always @(posedge clk) begin
