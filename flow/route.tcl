@@ -53,13 +53,14 @@ if {"global" in $steps} {
     # Repair setup at SS and hold at FF
     # Hold at FF fell from global to detailed route by 13.6 ps in run 7 and by 5.0 ps in run 11, and
     # hold buffers added on the routed database cost another pass of the detailed router, so hold
-    # keeps 15 ps here: the larger loss, rounded up. -max_passes counts endpoint visits, not rounds:
-    # at its default of 10,000 the repair of run 11 stopped after one visit of its 10,035 endpoints
-    # and reached 5.1 ps of the 20 asked; 50,000 allows five visits of each. Hold buffers may not take a path's setup slack below zero
-    # (-setup_margin 0, the estimate here reads setup about 17 ps worse than the routed design), so
-    # buffers on scan inputs do not spend the setup of the functional paths that share their drivers.
+    # keeps 15 ps here: the larger loss, rounded up. -max_passes counts endpoint visits, not rounds.
+    # At its default of 10,000 the repair of run 11 visited each of its 10,035 endpoints once, in
+    # 50 minutes, and reached 5.1 ps of the 20 asked. 20,000 allows a second visit. Hold buffers may
+    # not take a path's setup slack below zero (-setup_margin 0; the estimate here reads setup about
+    # 17 ps worse than the routed design), so buffers on scan inputs do not spend the setup of the
+    # functional paths that share their drivers.
     repair_timing -setup -setup_margin 0 -verbose
-    repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN 15] -setup_margin 0 -max_passes 50000 -verbose
+    repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN 15] -setup_margin 0 -max_passes 20000 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
