@@ -81,6 +81,13 @@ $(NETLIST): $(STAMPS)/synth.sum
 cells: $(NETLIST)
 	$(OPENROAD) flow/cells.tcl
 
+# Cells and area by unit
+UNIT_SIZE_NETLIST ?= $(NETLIST)
+
+.PHONY: unit-size
+unit-size: $(UNIT_SIZE_NETLIST)
+	python3 scripts/unit_size.py $(UNIT_SIZE_NETLIST)
+
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb

@@ -51,6 +51,128 @@ The outline is fixed at RTL freeze, and the check below fails if it moves.
 Starting utilization counts cells, taps and SRAMs over the core, as sign-off
 does. ``scripts/check_floorplan.tcl`` holds it to 54% within one point.
 
+Cells by unit
+-------------
+
+The outline rests on 88,045 synthesized cells, where about 50,000 were
+planned. You can see where they go with::
+
+    make unit-size
+
+It reads ``build/onawa_pic/1_synth.v``, synthesizing it first if it is out of
+date, or the netlist that you name in ``UNIT_SIZE_NETLIST``, and prints one
+row for each unit. The count is that of the outline above. It holds every
+standard cell of the synthesized netlist and leaves out the eight SRAM
+macros, which are listed below the total. Areas are the cell sizes in the
+kit's LEF files, the same that give the 11,082.8 um2 above.
+
+The figures here are from ``make unit-size`` on the synthesized netlist of
+run 11 (commit 8cc3832, ``RAYS`` = 12), the netlist that runs 11 and 12 signed
+off. It took 3 s and 0.2 GB.
+
+=============== ======== ======== ======== ======== =======
+Unit            Lane 0   Lane 0   Lane 1   Lane 1   Flops
+                cells    um2      cells    um2      a lane
+=============== ======== ======== ======== ======== =======
+lookup          3,382    467.0    3,399    467.7    914
+SRAM wrappers   286      12.9     286      12.9     0
+bilinear        6,244    745.2    6,183    740.9    346
+opacity         21,289   2,490.0  21,055   2,459.3  1,133
+blend           10,562   1,409.7  10,621   1,415.5  1,522
+clock gates     32       8.9      32       8.9      0
+lane total      41,795   5,133.6  41,576   5,105.2  3,915
+=============== ======== ======== ======== ======== =======
+
+============================== ======== ======= =========
+Unit                           Cells    Flops   Area um2
+============================== ======== ======= =========
+both lanes                     83,371   7,830   10,238.8
+ingress                        1,218    375     197.5
+egress                         3,362    1,530   634.2
+clock gates outside the lanes  22       0       6.1
+reset synchronizer             35       3       3.1
+top level                      37       0       3.1
+total                          88,045   9,738   11,082.8
+SRAM macros, not in the total  8        0       11,235.8
+============================== ======== ======= =========
+
+The two lanes are the same RTL and differ by 219 cells in the mapped netlist.
+Set beside the cell plan, opacity correction takes about 28,000 of the 41,000
+cells over it:
+
+================================================= ======== ============
+Plan line                                         Planned  Synthesized
+================================================= ======== ============
+ingress, CRC and configuration                    1,500    1,218
+lookup with bank interfaces, two lanes            4,000    7,353
+bilinear interpolation, two lanes                 7,000    12,427
+opacity correction, two lanes                     14,000   42,344
+blend and ray-state file, two lanes               16,000   21,183
+egress, queues, clock gates and reset             4,300    3,520
+total                                             46,800   88,045
+================================================= ======== ============
+
+The plan's blend figure is for ``RAYS`` = 16. Its last line is 1,700 cells
+for egress, stall, clock gates and reset, with 1,300 a lane for the retire
+queues, notices and SRAM read hold registers. The RTL keeps the hold
+registers in ``onawa_lookup``, so they count with lookup, as do the SRAM
+wrappers. The synthesized figure of the last line holds egress, every clock
+gate, the reset synchronizer and the top level. The Booth multipliers and
+carry-save trees that the 1 GHz clock needs add about 13,800 cells, 19% over
+the netlist without them (Run 2 in the run records).
+
+How cells are given a unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized netlist is flat. Flops, clock gates and SRAM macros keep their
+hierarchical names (``u_lane0.u_opacity.s10_k[3]$_DFF_P_``), and
+``scripts/unit_size.py`` gives each one the unit of its name's prefix. The
+logic cells that ABC writes have bare names (``_083439_``), so each of them is
+given a unit through the netlist's connectivity, by the first of these rules
+that applies:
+
+1. A cell belongs to the unit whose flops, clock gates or SRAM inputs its
+   output reaches through logic alone. The units register their outputs, so
+   the logic between two units' registers goes to the unit that receives it,
+   where the RTL has it. This rule places 77,787 of the 78,221 logic cells.
+2. A cell whose output reaches several units, or output ports alone, belongs
+   to the unit whose registers drive it. The 397 cells placed this way are
+   mostly inverters on registers that feed several units or a port, the
+   reset tree's buffers and part of the stall's next-state logic.
+3. The other 37 cells belong to the top level. They are the tie cell and
+   eight buffers of ``scan_out``, 21 cells of the stall's next-state logic that
+   take the lanes' retire signals, and 7 cells of the bank-channel chip and
+   write enables, which synthesis shares between the two lanes' lookups.
+
+The kit's flops have only a QN output, so the inverter that restores a
+register's true output counts with the unit that reads it, unless several
+units read it. The SRAM wrapper rows therefore hold, besides the eight gates a
+lane on the chip and write enables, the 278 inverters a lane that give the
+macros the true outputs of the bank-channel registers. A clock gate is
+counted in the clock-gate row of its lane, or outside the lanes, while the
+enable logic in front of it (``~stall | rst``) counts with the unit that holds
+the gate.
+
+The rules depend only on the netlist, so two runs print the same table. As a
+check that does not depend on them, the script compares each logic cell with
+the name of the net that it drives, where that name lies inside a unit. In
+run 11's netlist 3,049 of those 3,059 cells got the unit of their net. Nine of
+the others drive the true outputs of the stall replicas in egress, which rule 1
+gives to the units that the replicas serve. The tenth drives a lookup net and
+also feeds logic in ingress, so rule 2 gives it to ingress.
+
+The script stops with ``unit_size: FAIL`` and exits with 1 when a flop, clock
+gate or macro has no known unit prefix, when a logic cell reaches no register
+or port, when logic forms a loop, when a master is missing from the LEF files,
+or when the rows do not add up to the netlist's own count of standard cells.
+To show the first of these, one flop in a copy of the netlist was renamed from
+``u_lane0.u_blend.out_retire$_SDFF_PP0_`` to
+``u_lane2.u_blend.out_retire$_SDFF_PP0_``. The script then printed no table,
+and ``make unit-size`` exited with 2::
+
+    unit_size: no unit for u_lane2.u_blend.out_retire$_SDFF_PP0_
+    unit_size: FAIL 1 registers, clock gates or macros have no known unit prefix
+
 SRAM arrangement
 ----------------
 
