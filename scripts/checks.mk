@@ -34,13 +34,14 @@ utilization:
 	UTILIZATION_NETLIST=$(CHECK_BUILD)/1_synth.v UTILIZATION_FLOORPLAN=$(CHECK_BUILD)/2_floorplan.odb \
 	  $(CHECK_OPENROAD) -log $(CHECK_LOGS)/utilization.log scripts/utilization.tcl
 
-# Judge setup at SS and hold at FF, one corner a session, and report both even if one fails
+# Time setup and hold at SS, then at FF, one corner a session, and run both even if one fails
+# The FF session completes the table.
 stall-slack:
 	@mkdir -p $(CHECK_LOGS)
 	status=0; \
 	for corner in SS FF; do \
 	  STALL_SLACK_CORNER=$$corner STALL_SLACK_DATABASE=$(CHECK_DATABASE) \
-	    $(if $(CHECK_SPEF),STALL_SLACK_SPEF=$(CHECK_SPEF)) \
+	    STALL_SLACK_TABLE=$(CHECK_LOGS)/stall_slack.txt $(if $(CHECK_SPEF),STALL_SLACK_SPEF=$(CHECK_SPEF)) \
 	    $(CHECK_OPENROAD) -log $(CHECK_LOGS)/stall_slack_$$corner.log scripts/stall_slack.tcl || status=1; \
 	done; \
 	exit $$status
