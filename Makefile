@@ -152,7 +152,8 @@ clean:
 include scripts/checks.mk
 
 # Continuous integration
-# Function checks of the RTL, then the flow through placement, its constraints and taps, and the floorplan targets.
+# Function checks of the RTL and the sustained run on it, then the flow through placement, its constraints and taps,
+# and the floorplan targets.
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 CI_CORES ?= 8
 
@@ -170,5 +171,5 @@ early: $(BUILD)/3_place.odb
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-ci: test-model function early check-floorplan
+ci: test-model function sustained early check-floorplan
 	@echo "ci: PASS"

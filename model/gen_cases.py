@@ -674,6 +674,152 @@ CASES = [
 ]
 
 
+# Sustained run
+# The case is written at run time into the build folder, since it is too large to keep with the others.
+SUSTAINED_BEATS = 150000
+SUSTAINED_PACKET_SHARE = 0.03
+SUSTAINED_ERROR_SHARE = 0.25
+SUSTAINED_THRESHOLDS = [0x7A00, 0x7000, 0x7C00, 0x7E00, 0x6800, 0x8000]
+SUSTAINED_SCALES = [0x1000, 0x0C00, 0x1400, 0x0800, 0x1800, 0x2000]
+ERROR_FIELDS = {"payload": range(0, 64), "header": range(64, 80), "crc": range(80, 96), "packet": range(96)}
+ERROR_BITS = [1, 1, 2, 3, 5]
+FAULT_SAMPLES = 5000
+
+
+def corrupt(rng, beat, field, count):
+    tuser, tdata = beat
+
+    # Draw again in the rare case that the flips leave a valid CRC
+    while True:
+        damaged = tdata
+        for bit in rng.sample(ERROR_FIELDS[field], count):
+            damaged ^= 1 << bit
+        if model.crc16(damaged & model.MASK80) != damaged >> 80:
+            return tuser, damaged
+
+
+class SustainedCase(Case):
+    def __init__(self, rays, seed):
+        super().__init__("sustained", rays)
+        self.rng = random.Random(seed)
+        self.packets = 0
+        self.corrupted = 0
+        self.errors = {}
+
+    def packet(self, beat):
+        if self.rng.random() < SUSTAINED_ERROR_SHARE:
+            field = self.rng.choice(sorted(ERROR_FIELDS))
+            count = self.rng.choice(ERROR_BITS)
+            beat = corrupt(self.rng, beat, field, count)
+            key = (field, "single" if count == 1 else "multiple")
+            self.errors[key] = self.errors.get(key, 0) + 1
+            self.corrupted += 1
+        self.packets += 1
+        self.send(beat)
+
+    def segment_counts(self):
+        counts = [0, 0]
+        for tuser, _ in self.beats:
+            if not tuser & 1:
+                for lane in range(2):
+                    counts[lane] += (tuser >> (1 + 3 * lane)) & 1
+        return counts
+
+    def blend_counts(self):
+        counts = [0, 0]
+        for record in self.model.trace:
+            counts[record[1]] += 1
+        return counts
+
+
+def case_sustained(rays, segment_beats=SUSTAINED_BEATS, seed=2424):
+    case = SustainedCase(rays, seed)
+    case.model.trace = []
+    rng = case.rng
+    case.send_all(load_table(BASE_TABLE))
+    case.send(threshold(0x7A00))
+    case.packets = len(case.beats)
+
+    # Use the workload's rays, with every slot of both lanes in use
+    profile = Profile(steps=(0x04, 0x20))
+    case.lanes = [Lane(0, rays, 101, profile), Lane(1, rays, 202, profile)]
+    tables = [BASE_TABLE, ALTERNATE_TABLE]
+
+    # Interleave table words, thresholds and step scales
+    for _ in range(segment_beats):
+        if rng.random() < SUSTAINED_PACKET_SHARE:
+            kind = rng.choice(["word", "word", "threshold", "scale"])
+            if kind == "word":
+                address = rng.randrange(1024)
+                source = tables[rng.randrange(2)]
+                lower_half, upper_half = write_word(address, source[address >> 8][address & 0xFF])
+                case.packet(lower_half)
+                if rng.random() < 0.3:
+                    case.segment()
+                case.packet(upper_half)
+            elif kind == "threshold":
+                case.packet(threshold(rng.choice(SUSTAINED_THRESHOLDS)))
+            else:
+                case.packet(step_scale(rng.choice(SUSTAINED_SCALES)))
+        case.segment()
+    case.drain()
+    assert case.model.crc_drops == case.corrupted, (case.model.crc_drops, case.corrupted)
+    return case
+
+
+# Single-fault sensitivity
+def slot_events(segments):
+    zero = (0, 0, 0, 0)
+    state = model.IDLE
+    accumulators = zero
+    events = []
+    for beat, first, last, value, limit in segments:
+        if not first:
+            if state == model.TERMINATED:
+                continue
+            if state == model.IDLE:
+                events.append(("protocol error", beat))
+                continue
+        accumulators = model.blend(zero if first else accumulators, value)
+        if model.reaches_threshold(accumulators[3], limit):
+            events.append(("notice", beat, accumulators))
+            state = model.IDLE if last else model.TERMINATED
+        elif last:
+            events.append(("retire", beat, accumulators))
+            state = model.IDLE
+        else:
+            state = model.ACTIVE
+
+    # A ray left open would blend segments that the slot dropped, so its notice or pixel moves
+    if state == model.ACTIVE:
+        events.append(("open",))
+    return events
+
+
+def fault_sensitivity(trace, samples=FAULT_SAMPLES, seed=1):
+    rays = []
+    current = {}
+    for beat, lane, number, first, last, value, limit in trace:
+        if first:
+            current[(lane, number)] = []
+            rays.append(current[(lane, number)])
+        current[(lane, number)].append((beat, first, last, value, limit))
+
+    # Lose or repeat one blended segment of a drawn ray and compare what the ports would show
+    rng = random.Random(seed)
+    visible = 0
+    for _ in range(samples):
+        segments = rng.choice(rays)
+        index = rng.randrange(len(segments))
+        if rng.randrange(2):
+            variant = segments[:index] + segments[index + 1:]
+        else:
+            variant = segments[:index + 1] + segments[index:]
+        if slot_events(variant) != slot_events(segments):
+            visible += 1
+    return visible, samples
+
+
 # Output files
 def check_coefficients():
     rows = []
@@ -722,16 +868,50 @@ def write_case(case, out, header):
                    ["%08x%04x" % notice for notice in m.notices[lane]])
 
 
+def write_sustained(args):
+    header = "// generated by model/gen_cases.py --sustained --rays %d --beats %d, do not edit" % (
+        args.rays, args.beats)
+    if not args.quiet:
+        print("sustained: generating %d segment beats into %s" % (args.beats, args.out), flush=True)
+    case = case_sustained(args.rays, args.beats)
+    write_case(case, args.out, header)
+    segments = case.segment_counts()
+    blends = case.blend_counts()
+    totals = segments + [case.packets, case.corrupted] + blends
+    write_list(os.path.join(args.out, case.name, "totals.hex"), header, ["%08x" % value for value in totals])
+    if args.quiet:
+        return
+
+    r = case.results()
+    print("sustained: beats %d, segments %d/%d, blended %d/%d, late %d, pixels %d/%d, notices %d/%d"
+          % (len(case.beats), segments[0], segments[1], blends[0], blends[1], case.model.late_segments,
+             r["pix0"], r["pix1"], r["term0"], r["term1"]), flush=True)
+    print("sustained: packets %d, corrupted %d, crc drops %d, protocol errors %d"
+          % (case.packets, case.corrupted, r["crc"], r["protocol"]), flush=True)
+    print("sustained: bit errors %s" % ", ".join("%s %s %d" % (field, kind, count)
+                                                 for (field, kind), count in sorted(case.errors.items())))
+    visible, samples = fault_sensitivity(case.model.trace)
+    print("sustained: a lost or repeated segment changes the ports in %d of %d drawn cases" % (visible, samples),
+          flush=True)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the Onawa-PIC test cases.")
     parser.add_argument("--rays", type=int, default=12)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--sustained", action="store_true", help="write only the sustained run's case")
+    parser.add_argument("--beats", type=int, default=SUSTAINED_BEATS, help="segment beats of the sustained run")
     args = parser.parse_args(argv)
     if not 12 <= args.rays <= 24:
         parser.error("--rays must lie in 12 to 24")
 
     check_coefficients()
+    if args.sustained:
+        if os.path.abspath(args.out) == os.path.join(ROOT, "tests", "cases"):
+            parser.error("--sustained needs an --out folder in the build tree")
+        write_sustained(args)
+        return
     header = "// generated by model/gen_cases.py --rays %d, do not edit" % args.rays
     for build in CASES:
         case = build(args.rays)

@@ -252,6 +252,7 @@ class OnawaModel:
         assert 12 <= rays <= 24
         self.rays = rays
         self.table = empty_table()
+        self.trace = None
         self.reset()
 
     def reset(self):
@@ -345,6 +346,10 @@ class OnawaModel:
         value = shade(self.table, front, back, step, self.scale)
         state = blend(start, value)
         slot.accumulators = state
+
+        # Record the blend when a caller asks for it
+        if self.trace is not None:
+            self.trace.append((self.beat_index, lane, number, first, last, value, self.threshold))
 
         if reaches_threshold(state[3], self.threshold):
             self.notices[lane].append((self.beat_index, tag))

@@ -7,13 +7,15 @@ CHECK_DATABASE ?= $(CHECK_BUILD)/6_final.odb
 CHECK_NETLIST ?= $(CHECK_BUILD)/6_final.v
 CHECK_SPEF ?= $(CHECK_BUILD)/6_final.spef
 XCHECK_DESIGNS ?= rtl $(CHECK_BUILD)/1_synth.v $(CHECK_NETLIST)
+SUSTAINED_NETLIST ?= $(CHECK_NETLIST)
+SUSTAINED_JOBS ?= $(NUM_CORES)
 
-.PHONY: own-checks scan-shift xcheck vt-mix utilization stall-slack clock-skew worst-paths
+.PHONY: own-checks scan-shift xcheck sustained sustained-netlist vt-mix utilization stall-slack clock-skew worst-paths
 
 # Run every check, and fail at the end if any failed
 own-checks:
 	@failed=; \
-	for check in scan-shift xcheck vt-mix utilization stall-slack clock-skew; do \
+	for check in scan-shift xcheck sustained-netlist vt-mix utilization stall-slack clock-skew; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
@@ -24,6 +26,13 @@ scan-shift:
 
 xcheck:
 	scripts/xcheck.sh $(XCHECK_DESIGNS)
+
+# Run the back-pressure stream on the RTL for CI, and on the final netlist for sign-off
+sustained:
+	scripts/sustained.sh rtl --jobs $(SUSTAINED_JOBS)
+
+sustained-netlist:
+	scripts/sustained.sh $(SUSTAINED_NETLIST) --jobs $(SUSTAINED_JOBS)
 
 vt-mix:
 	@mkdir -p $(CHECK_LOGS)

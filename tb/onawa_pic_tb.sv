@@ -4,7 +4,7 @@
 
 module onawa_pic_tb;
 
-  localparam int MAX_BEATS = 65536;
+  localparam int MAX_BEATS = 262144;
   localparam int MAX_PIX = 32768;
   localparam int MAX_TERM = 32768;
   localparam int NOTICE_LIMIT = 24;
@@ -23,6 +23,7 @@ module onawa_pic_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_BANK_STALL = 2;
   localparam int READY_TERM_STALL = 3;
+  localparam int READY_SUSTAINED = 4;
 
   // ports
   logic clk;
@@ -108,6 +109,8 @@ module onawa_pic_tb;
   int accept_adv [0:MAX_BEATS-1];
   int low_run;
   int high_run;
+  bit sram_stalled = 1'b0;
+  int sram_stalled_cycles = 0;
   bit last_reset_full;
   bit in_force;
   bit live;
@@ -156,6 +159,27 @@ module onawa_pic_tb;
   int short_stalls;
   int long_stalls;
   longint stall_cycles;
+
+  // sustained run
+  localparam longint SUSTAINED_REPORT_CYCLES = 20000;
+  localparam int PHASE_RANDOM = 0;
+  localparam int PHASE_LOW = 1;
+  localparam int PHASE_PULSE = 2;
+  localparam int PHASE_TOGGLE = 3;
+  localparam int PHASE_HIGH = 4;
+  logic [31:0] totals [0:7];
+  longint min_cycles;
+  bit sustained_on = 1'b0;
+  bit sustained_started;
+  logic toggle_level;
+  longint sustained_cycles;
+  longint sustained_ready_cycles;
+  longint sustained_stall_cycles;
+  longint sustained_segments [0:1];
+  longint sustained_packets;
+  longint sustained_corrupted;
+  longint sustained_pixels;
+  longint sustained_notices;
 
   function automatic logic [31:0] xorshift(input logic [31:0] x);
     logic [31:0] y;
@@ -241,7 +265,8 @@ module onawa_pic_tb;
   // case loading
   task automatic load_case();
     logic [103:0] beat;
-    case_dir = {"tests/cases/", case_name};
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      case_dir = {"tests/cases/", case_name};
     $readmemh({case_dir, "/meta.hex"}, meta);
     n_beats = meta[0];
     n_pix[0] = meta[1];
@@ -510,6 +535,122 @@ module onawa_pic_tb;
     end
   endtask
 
+  // sustained back-pressure
+  // Pick low, pulse or random phases above the target share, and high, toggle or random phases below it.
+  // Low phases last up to 512 cycles, long enough to fill both retire queues and stall the input.
+  function automatic logic sustained_ready();
+    logic next;
+    if (ready_phase_left == 0) begin
+      if (ready_high_cycles * 100 < ready_cycles * ready_pct)
+        ready_phase_kind = draw_ready(3) == 0 ? PHASE_RANDOM : PHASE_TOGGLE + draw_ready(2);
+      else
+        ready_phase_kind = draw_ready(3);
+      case (ready_phase_kind)
+        PHASE_LOW: ready_phase_left = 16 + draw_ready(497);
+        PHASE_HIGH: ready_phase_left = 8 + draw_ready(64);
+        default: ready_phase_left = 16 + draw_ready(112);
+      endcase
+    end
+    ready_phase_left--;
+    case (ready_phase_kind)
+      PHASE_RANDOM: next = draw_ready(100) < ready_pct;
+      PHASE_LOW: next = 1'b0;
+      PHASE_PULSE: begin
+        next = pulse_gap == 0;
+        if (next)
+          pulse_gap = 1 + draw_ready(6);
+        else
+          pulse_gap--;
+      end
+      PHASE_TOGGLE: begin
+        toggle_level = !toggle_level;
+        next = toggle_level;
+      end
+      default: next = 1'b1;
+    endcase
+    return next;
+  endfunction
+
+  task automatic sustained_progress();
+    $display("onawa_pic_tb: sustained, cycle %0d, %0d/%0d beats, %0d segments, pixels %0d, notices %0d, packets %0d (%0d corrupted), stat_crc_drops %0d, ready %0.1f%%, %0d stalled cycles",
+             cycle_count, ptr, stream_len, sustained_segments[0] + sustained_segments[1], sustained_pixels,
+             sustained_notices, sustained_packets, sustained_corrupted, stat_crc_drops,
+             100.0 * real'(sustained_ready_cycles) / real'(sustained_cycles), sustained_stall_cycles);
+  endtask
+
+  task automatic compare_total(input string name, input longint seen, input longint expected);
+    if (seen != expected)
+      fail($sformatf("sustained: %s expected %0d got %0d", name, expected, seen));
+  endtask
+
+  task automatic run_sustained();
+    longint segments;
+    longint blended;
+    real ready_share;
+
+    // read the stream totals
+    for (int i = 0; i < 8; i++)
+      totals[i] = '1;
+    $readmemh({case_dir, "/totals.hex"}, totals);
+    if (totals[5] === '1 || $isunknown(totals[5])) begin
+      fail($sformatf("%s/totals.hex is missing or short", case_dir));
+      finish_run();
+    end
+    if (!$value$plusargs("min_cycles=%d", min_cycles))
+      min_cycles = 200000;
+    $display("onawa_pic_tb: sustained, cycle %0d, %0d beats, %0d/%0d segments, %0d packets (%0d corrupted), at least %0d cycles",
+             cycle_count, n_beats, totals[0], totals[1], totals[2], totals[3], min_cycles);
+
+    // send and check the stream
+    sustained_cycles = 0;
+    sustained_ready_cycles = 0;
+    sustained_stall_cycles = 0;
+    sustained_segments[0] = 0;
+    sustained_segments[1] = 0;
+    sustained_packets = 0;
+    sustained_corrupted = 0;
+    sustained_pixels = 0;
+    sustained_notices = 0;
+    sustained_started = 1'b0;
+    toggle_level = 1'b0;
+    sustained_on = 1'b1;
+    send_stream();
+    drain_and_check();
+    sustained_on = 1'b0;
+    sustained_progress();
+
+    // compare the port tallies with the stream
+    segments = sustained_segments[0] + sustained_segments[1];
+    blended = longint'(totals[4]) + longint'(totals[5]);
+    compare_total("lane 0 segments", sustained_segments[0], longint'(totals[0]));
+    compare_total("lane 1 segments", sustained_segments[1], longint'(totals[1]));
+    compare_total("packets", sustained_packets, longint'(totals[2]));
+    compare_total("corrupted packets", sustained_corrupted, longint'(totals[3]));
+    compare_total("stat_crc_drops against corrupted packets", longint'(stat_crc_drops), sustained_corrupted);
+    compare_total("pixels", sustained_pixels, longint'(n_pix[0]) + longint'(n_pix[1]));
+    compare_total("notices", sustained_notices, longint'(n_term[0]) + longint'(n_term[1]));
+    if (cycle_count < min_cycles)
+      fail($sformatf("sustained: %0d cycles, fewer than %0d", cycle_count, min_cycles));
+
+    // Fail a run whose ready pattern let the input run free, since it would check no stall.
+    ready_share = real'(sustained_ready_cycles) / real'(sustained_cycles);
+    if (ready_share > 0.5 || sustained_stall_cycles * 10 < sustained_cycles)
+      fail($sformatf("sustained: ready share %0.3f and %0d stalled cycles of %0d hold off too little",
+                     ready_share, sustained_stall_cycles, sustained_cycles));
+
+    // print the figures
+    $display("onawa_pic_tb: sustained, %0d segments accepted, %0d blended in the model, %0d dropped by their slot state",
+             segments, blended, segments - blended);
+    $display("FIGURE segments %0d", segments);
+    $display("FIGURE pixels %0d", sustained_pixels);
+    $display("FIGURE notices %0d", sustained_notices);
+    $display("FIGURE packets %0d", sustained_packets);
+    $display("FIGURE corrupted_packets %0d", sustained_corrupted);
+    $display("FIGURE stat_crc_drops %0d", stat_crc_drops);
+    $display("FIGURE ready_share %0.3f", ready_share);
+    $display("FIGURE stall_cycles %0d", sustained_stall_cycles);
+  endtask
+
   // main sequence
   initial begin
     clk = 1'b0;
@@ -608,6 +749,8 @@ module onawa_pic_tb;
       ready_mode = READY_BANK_STALL;
     else if (test_name == "term_stall")
       ready_mode = READY_TERM_STALL;
+    else if (test_name == "sustained")
+      ready_mode = READY_SUSTAINED;
     else if (ready_pct >= 100)
       ready_mode = READY_ALWAYS;
     else
@@ -629,6 +772,8 @@ module onawa_pic_tb;
       run_reset_mid();
     else if (test_name == "reset_sweep")
       run_reset_sweep();
+    else if (test_name == "sustained")
+      run_sustained();
     else
       run_plain();
 
@@ -646,6 +791,40 @@ module onawa_pic_tb;
       end
     end
     finish_run();
+  end
+
+  // sustained run monitor
+  always @(posedge clk) begin
+    if (sustained_on) begin
+      sustained_cycles++;
+      if (m_pix_tready)
+        sustained_ready_cycles++;
+      if (s_seg_tready === 1'b1)
+        sustained_started = 1'b1;
+      else if (sustained_started)
+        sustained_stall_cycles++;
+
+      // tally transfers at the ports
+      if (s_seg_tvalid && s_seg_tready === 1'b1) begin
+        if (s_seg_tuser[0]) begin
+          sustained_packets++;
+          if (crc16(s_seg_tdata[79:0]) !== s_seg_tdata[95:80])
+            sustained_corrupted++;
+        end else begin
+          sustained_segments[0] += longint'(s_seg_tuser[1]);
+          sustained_segments[1] += longint'(s_seg_tuser[4]);
+        end
+      end
+      if (m_pix_tvalid === 1'b1 && m_pix_tready)
+        sustained_pixels++;
+      for (int lane = 0; lane < 2; lane++)
+        if (m_term_valid[lane] === 1'b1)
+          sustained_notices++;
+
+      // report progress
+      if (sustained_cycles % SUSTAINED_REPORT_CYCLES == 0)
+        sustained_progress();
+    end
   end
 
   // pixel ready
@@ -677,6 +856,9 @@ module onawa_pic_tb;
             default: next = 1'b1;
           endcase
         end
+
+        READY_SUSTAINED:
+          next = sustained_ready();
 
         // Fill the queues, then release single cycles once the stall has lasted a chosen length.
         READY_BANK_STALL: begin
@@ -783,8 +965,6 @@ module onawa_pic_tb;
   // Outside reset s_seg_tready is the inverse of the global stall, so from the fourth edge after reset a
   // low ready marks a cycle in which no macro may be accessed. The flag changes on the falling edge, so
   // the models read it steady at the rising one.
-  bit sram_stalled = 1'b0;
-  int sram_stalled_cycles = 0;
   always @(negedge clk) begin
     sram_stalled = live && high_run >= 4 && s_seg_tready === 1'b0;
     if (sram_stalled)

@@ -1,6 +1,8 @@
 # Onawa-PIC reference model checks
 
+import contextlib
 import filecmp
+import io
 import os
 import random
 import re
@@ -208,6 +210,84 @@ class CaseTest(unittest.TestCase):
                     self.assertTrue(filecmp.cmp(os.path.join(folder, name, file),
                                                 os.path.join(CASES, name, file), shallow=False),
                                     "%s/%s is stale" % (name, file))
+
+
+class SustainedTest(unittest.TestCase):
+    def test_short_stream(self):
+        print("sustained: a short stream, its packets and bit errors", flush=True)
+        with tempfile.TemporaryDirectory() as folder:
+            gen_cases.main(["--sustained", "--beats", "6000", "--out", folder, "--quiet"])
+            path = os.path.join(folder, "sustained")
+            beats = read_hex(os.path.join(path, "beats.hex"))
+            meta = read_hex(os.path.join(path, "meta.hex"))
+            totals = read_hex(os.path.join(path, "totals.hex"))
+            self.assertEqual(sorted(os.listdir(path)), sorted(CASE_FILES + ["totals.hex"]))
+            self.assertEqual(meta[0], len(beats))
+            for lane in range(2):
+                self.assertEqual(meta[1 + lane], len(read_hex(os.path.join(path, "pix%d.hex" % lane))))
+                self.assertEqual(meta[3 + lane], len(read_hex(os.path.join(path, "term%d.hex" % lane))))
+
+        # Count packets, bad CRCs and segments as the bench does at the port
+        packets = corrupted = 0
+        segments = [0, 0]
+        opcodes = set()
+        slots = [set(), set()]
+        for word in beats:
+            tuser, tdata = word >> 96, word & ((1 << 96) - 1)
+            if tuser & 1:
+                packets += 1
+                if model.crc16(tdata & model.MASK80) != tdata >> 80:
+                    corrupted += 1
+                else:
+                    opcodes.add(tdata >> 76 & 0xF)
+                continue
+            for lane in range(2):
+                if tuser >> (1 + 3 * lane) & 1:
+                    segments[lane] += 1
+                    slots[lane].add(tdata >> (48 * lane + 32) & 31)
+        self.assertEqual(totals[:4], segments + [packets, corrupted])
+        self.assertEqual(meta[5], corrupted)
+        self.assertEqual(opcodes, {model.OP_LOWER, model.OP_UPPER, model.OP_THRESHOLD, model.OP_SCALE})
+        self.assertEqual(slots, [set(range(12)), set(range(12))])
+        self.assertLessEqual(totals[4] + totals[5], sum(segments))
+
+    def test_error_classes(self):
+        print("sustained: single and multiple bit errors in every field", flush=True)
+        case = gen_cases.case_sustained(12, 6000)
+        self.assertEqual(case.model.crc_drops, case.corrupted)
+        for field in ("payload", "header", "crc", "packet"):
+            for kind in ("single", "multiple"):
+                self.assertGreater(case.errors.get((field, kind), 0), 0, (field, kind))
+
+    def test_corrupt(self):
+        rng = random.Random(9)
+        beat = gen_cases.threshold(0x7A00)
+        for field in gen_cases.ERROR_FIELDS:
+            for count in (1, 2, 3, 5):
+                tuser, tdata = gen_cases.corrupt(rng, beat, field, count)
+                flipped = tdata ^ beat[1]
+                self.assertEqual(bin(flipped).count("1"), count)
+                self.assertTrue(all(bit in gen_cases.ERROR_FIELDS[field] for bit in range(96) if flipped >> bit & 1))
+                self.assertNotEqual(model.crc16(tdata & model.MASK80), tdata >> 80)
+
+    def test_fault_sensitivity(self):
+        print("sustained: a lost or repeated segment against the slot events", flush=True)
+        half = (0, 0, 0, 0x4000)
+        ray = [(10, True, False, half, 0x6000), (15, False, False, half, 0x6000), (20, False, True, half, 0x6000)]
+        events = gen_cases.slot_events(ray)
+        self.assertEqual(events, [("notice", 15, (0, 0, 0, 0x6000))])
+        self.assertNotEqual(gen_cases.slot_events([ray[0], ray[2]]), events)
+        self.assertNotEqual(gen_cases.slot_events(ray[1:]), events)
+        self.assertEqual(gen_cases.slot_events([ray[0]] + ray), events)
+        self.assertEqual(gen_cases.slot_events(ray[:2] + ray[1:]), events)
+        trace = [(beat, 0, 3, first, last, value, limit) for beat, first, last, value, limit in ray]
+        visible, samples = gen_cases.fault_sensitivity(trace, samples=200)
+        self.assertEqual(samples, 200)
+        self.assertTrue(0 < visible < samples)
+
+    def test_out_folder(self):
+        with self.assertRaises(SystemExit), contextlib.redirect_stderr(io.StringIO()):
+            gen_cases.main(["--sustained", "--quiet"])
 
 
 if __name__ == "__main__":
