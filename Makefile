@@ -131,9 +131,29 @@ $(STAMPS)/final.sum: flow/final.tcl $(FLOW_HELPERS) $(BUILD)/5_eco.odb FORCE
 $(BUILD)/6_final.odb: $(STAMPS)/final.sum
 	$(STAGE_TIME) $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
+# Hand-off views, one corner a session, then the shift mode's constraints
 views: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
 	CORNERS=slow $(OPENROAD) -log $(LOGS)/views_slow.log flow/views.tcl
 	CORNERS=fast $(OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
+	CORNERS=slow VIEW_MODE=shift $(OPENROAD) -log $(LOGS)/views_shift.log flow/views.tcl
+
+# Read the views back, the abstract first, then each timing model in a session of its own
+# Every session runs, and the target fails at the end if any failed.
+VIEWS_DIR ?= $(BUILD)/views
+STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
+.PHONY: read-views
+read-views:
+	@mkdir -p $(LOGS)
+	status=0; \
+	READ_VIEWS_PART=abstract READ_VIEWS_DIR=$(VIEWS_DIR) \
+	  $(OPENROAD) -log $(LOGS)/read_views_abstract.log scripts/read_views.tcl || status=1; \
+	for corner in SS FF; do \
+	  READ_VIEWS_PART=$$corner READ_VIEWS_DIR=$(VIEWS_DIR) \
+	    $(STA) scripts/read_views.tcl > $(LOGS)/read_views_$$corner.log 2>&1 || status=1; \
+	  cat $(LOGS)/read_views_$$corner.log; \
+	done; \
+	exit $$status
 
 # Sign-off, then the project's own checks; both run before the verdict
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

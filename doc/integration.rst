@@ -11,47 +11,105 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/onawa_pic/views``, each corner in an OpenROAD session of its own so
-that the fast view never carries slow delays.
+``build/onawa_pic/views`` in three OpenROAD sessions: one for each corner, so
+that the fast model never carries slow delays, and one more for the shift
+mode's constraints. With two threads the three take about five minutes.
 
-======================== ===============================================
-View                     File
-======================== ===============================================
-layout                   ``build/onawa_pic/6_final.gds``
-abstract                 ``views/onawa_pic.lef``
-timing model, SS         ``views/onawa_pic_SS.lib``
-timing model, FF         ``views/onawa_pic_FF.lib``
-netlist                  ``views/onawa_pic.v``
-parasitics               ``views/onawa_pic_SS.spef``, ``views/onawa_pic_FF.spef``
-constraints              ``views/func_SS.sdc``, ``views/func_FF.sdc``,
-                         ``constraints/func.sdc``, ``constraints/shift.sdc``
-======================== ===============================================
+============================ ===================================================
+View                         File in ``build/onawa_pic/views``
+============================ ===================================================
+layout                       ``onawa_pic.gds``
+abstract                     ``onawa_pic.lef``
+timing model, SS             ``onawa_pic_SS.lib``
+timing model, FF             ``onawa_pic_FF.lib``
+netlist                      ``onawa_pic.v``
+parasitics, SS and FF        ``onawa_pic_SS.spef``, ``onawa_pic_FF.spef``
+constraints, func and shift  ``onawa_pic_func.sdc``, ``onawa_pic_shift.sdc``
+============================ ===================================================
 
-The timing models are written from constraints without a driving cell on the
-ports, so that the clock port's driver is not counted into every arc. The SRAM
-has only a typical timing view, so every figure that depends on it is an
-estimate, and the block's constraints derate it by 10%.
+The timing models are written from the functional constraints without a
+driving cell on the ports, so that the clock port's driver is not counted into
+every arc. Their arcs, and the mean clock arrival that each header states,
+carry no derate, so your own derates apply on top. ASAP7 has one set of
+extraction rules, so the two SPEF files hold the same parasitics. The
+constraints are the sign-off SDC of each mode as the timer resolved it, for
+flat timing with the netlist and the SPEF. Their port budgets name the
+register nearest the mean clock arrival at SS, and they have no driving cells
+either, since your own cells drive the ports. The SRAM has only a typical
+timing view, so every figure that depends on it is an estimate, and the
+block's constraints derate it by 10%.
+
+``make read-views`` reads the views back: the abstract in OpenROAD, then each
+timing model in an OpenSTA session of its own around one instance of the
+block. It fails when a view is missing or cannot be read, when a pin is
+missing or lies on the wrong edge or layer, when a layer up to M7 is left
+open, or when a port group breaks its budget. Its logs are in
+``build/onawa_pic/logs``. The figures below come from the views that ``make views`` wrote from the final database of run 11
+(``build/onawa_pic/6_final.odb``, built by ``make signoff`` from commit
+8cc3832), as ``make read-views`` printed them.
 
 Placement and pins
 ------------------
 
-The macro is a 3:1 strip of 366.12 x 122.04 um. Place it with its long edges
-north and south: the segment ports, notices and status counters are on the
-north edge (M5), the pixel stream on the south edge (M5), and the clock,
-reset and scan ports on the west edge (M4). Lane 0's segment bits lie over
-the west half and lane 1's over the east half, so route each lane's sampler
-outputs straight down to its half.
+The macro is a 3:1 strip of 366.12 x 122.04 um, of class BLOCK. Place it with
+its long edges north and south. Lane 0's segment bits lie over the west half
+and lane 1's over the east half, so route each lane's sampler outputs straight
+down to its half. Each pin is a stub 0.024 um wide and 0.192 um deep at the
+die edge. The span gives the lower corner of the first and the last pin of a
+port, from the west edge for the north and south pins and from the south edge
+for the west pins.
 
-Signals use M1 to M7 inside the block. M8 and M9 carry the block's supply
+========================== ===== ===== ===== ====================
+Port                       Pins  Edge  Layer Span (um)
+========================== ===== ===== ===== ====================
+``s_seg_tdata``            96    north M5    8.688 to 357.408
+``s_seg_tuser``            7     north M5    3.072 to 363.024
+``s_seg_tvalid``           1     north M5    98.352
+``s_seg_tready``           1     north M5    100.848
+``m_term_valid``           2     north M5    105.840 to 108.336
+``m_term_tag``             32    north M5    110.832 to 188.016
+``stat_crc_drops``         16    north M5    190.512 to 227.904
+``stat_protocol_errors``   16    north M5    230.400 to 267.744
+``m_pix_tdata``            80    south M5    98.160 to 263.760
+``m_pix_tvalid``           1     south M5    265.824
+``m_pix_tready``           1     south M5    267.936
+``clk``                    1     west  M4    103.536
+``rst_n``                  1     west  M4    105.264
+``scan_en``                1     west  M4    101.808
+``scan_in``                8     west  M4    88.080 to 117.312
+``scan_out``               8     west  M4    89.808 to 118.992
+========================== ===== ===== ===== ====================
+
+Signals use M1 to M7 inside the block. The abstract obstructs every metal
+layer from M1 to M9, and the threshold-voltage layers, with one rectangle from
+x = 0 to 363.96 um over the full height. The last 2.16 um along the east edge
+hold no shape of the block and are left open, so your router may pass there at
+the usual spacing from the obstruction. M8 and M9 carry the block's supply
 pins, where the chip grid lands.
 
 Power
 -----
 
-The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``. The
-specification's IR-drop limit of 3% per rail is shared between the chip grid
-and the block, since their drops add, so the block's own share must be agreed
-with the chip's power plan. Each SRAM is taken at 4 mW.
+The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, and each
+``VDD`` strap has a ``VSS`` strap 2.6 um beside it. The M9 straps run from
+y = 2.151 to 119.889 um and the M8 straps from x = 2.16 to 363.96 um.
+
+===== ===== ======= ========== ======== ===================
+Net   Layer Straps  Width      Pitch    First strap
+===== ===== ======= ========== ======== ===================
+VDD   M9    9       1.60 um    43.2 um  x = 13.96 um
+VSS   M9    9       1.60 um    43.2 um  x = 11.36 um
+VDD   M8    6       1.60 um    21.6 um  y = 9.96 um
+VSS   M8    6       1.60 um    21.6 um  y = 7.36 um
+===== ===== ======= ========== ======== ===================
+
+The timing models list ``VDD`` and ``VSS`` as plain input pins without arcs,
+so leave them unconnected in the chip's netlist unless your flow connects
+supplies there.
+
+The specification's IR-drop limit of 3% per rail is shared between the chip
+grid and the block, since their drops add, so the block's own share must be
+agreed with the chip's power plan. Each SRAM is taken at 4 mW.
 
 The block's IR drop is judged with the chip's supply landing on every M9
 strap of each rail through bump pads 43.2 um apart across the block and
@@ -70,16 +128,156 @@ Clock and reset
 ---------------
 
 ``clk`` enters on the west edge. The block contains its own tree, balanced to
-within 80 ps over every flop, and clocks its SRAMs early by a few tens of ps so
-that their inputs meet hold. The port budgets of :doc:`constraints` count from
-the mean clock arrival at the registers, so when you time the block at the
-chip level, use the timing models, which carry the insertion delay.
+within 80 ps over every flop, and clocks its SRAMs early by a few tens of ps
+so that their inputs meet hold. The port budgets of :doc:`constraints` count
+from the mean clock arrival at the registers, so when you time the block at
+the chip level, use the timing models, which carry the insertion delay, and
+balance your tree so that the registers that face the block's ports see the
+clock at that mean arrival after the block's ``clk`` pin.
+
+=============================================== ========== ==========
+Clock insertion after the ``clk`` pin           SS         FF
+=============================================== ========== ==========
+mean arrival at the registers (model's header)  599.7 ps   365.6 ps
+model's early clock tree path                   482.1 ps   295.0 ps
+model's late clock tree path                    629.3 ps   382.8 ps
+=============================================== ========== ==========
+
+A tree builder that balances the block by the midpoint of its clock tree paths
+would clock the block's registers 44 ps late at SS and 27 ps late at FF
+against that mean, so take the mean from the header of each model.
 
 ``rst_n`` is asynchronous and is synchronized inside. Hold it low for at
 least 4 rising edges of a running ``clk``. ``s_seg_tready`` rises at the
 third rising edge after ``rst_n`` rises. The table memory keeps its contents
 over a reset, and the settings return to a threshold of 1.0 and a step scale
 of 1.0.
+
+Port timing
+-----------
+
+Each figure below is the worst over the ports of its group, read from the
+timing model and moved from the ``clk`` pin to the mean clock arrival at the
+registers. A setup figure is how long before the capturing edge an input must
+arrive, and a hold figure how long after the edge it must stay (negative where
+the requirement ends before the edge). A clock-to-output figure is how long
+after the edge an output changes, at a load of 5 fF, latest for setup and
+earliest for hold. Setup and clock-to-output must leave the port's budget and
+the 30 ps setup uncertainty within the 1,000 ps period. Since an input may
+change right at the mean arrival and an output may be captured there, hold
+must end 10 ps before it, and no output may change within 10 ps after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Figure
+     - SS
+     - FF
+     - Limit
+   * - segment inputs
+     - 400 ps
+     - setup
+     - 342.7 ps
+     - 178.0 ps
+     - at most 570 ps
+   * -
+     -
+     - hold
+     - -131.6 ps
+     - -62.0 ps
+     - at most -10 ps
+   * - ``s_seg_tready``
+     - 400 ps
+     - clock-to-output
+     - 217.3 ps
+     - 107.3 ps
+     - at most 570 ps
+   * -
+     -
+     - earliest change
+     - 215.6 ps
+     - 106.3 ps
+     - at least 10 ps
+   * - notices
+     - 400 ps
+     - clock-to-output
+     - 168.7 ps
+     - 84.1 ps
+     - at most 570 ps
+   * -
+     -
+     - earliest change
+     - 110.4 ps
+     - 55.6 ps
+     - at least 10 ps
+   * - status counters
+     - 400 ps
+     - clock-to-output
+     - 161.8 ps
+     - 80.8 ps
+     - at most 570 ps
+   * -
+     -
+     - earliest change
+     - 124.5 ps
+     - 62.0 ps
+     - at least 10 ps
+   * - ``m_pix_tready``
+     - 450 ps
+     - setup
+     - 315.0 ps
+     - 187.1 ps
+     - at most 520 ps
+   * -
+     -
+     - hold
+     - -126.6 ps
+     - -76.5 ps
+     - at most -10 ps
+   * - pixel stream
+     - 450 ps
+     - clock-to-output
+     - 320.2 ps
+     - 166.2 ps
+     - at most 520 ps
+   * -
+     -
+     - earliest change
+     - 112.2 ps
+     - 61.7 ps
+     - at least 10 ps
+   * - ``scan_in``
+     - 200 ps
+     - setup
+     - 247.8 ps
+     - 117.6 ps
+     - at most 770 ps
+   * -
+     -
+     - hold
+     - -146.0 ps
+     - -65.7 ps
+     - at most -10 ps
+
+The segment inputs are ``s_seg_tdata``, ``s_seg_tuser`` and ``s_seg_tvalid``,
+the notices ``m_term_valid`` and ``m_term_tag``, the status counters
+``stat_crc_drops`` and ``stat_protocol_errors``, and the pixel stream
+``m_pix_tdata`` and ``m_pix_tvalid``. Every group meets its limit at both
+corners. The least room is on the hold side at FF, where the notices change
+55.6 ps after the mean arrival, 45.6 ps clear of their limit. On the setup
+side the pixel stream's clock-to-output at SS is the tightest, 199.8 ps inside
+its limit. No port path passes through an SRAM, since every input is captured
+by a flop or a clock gate and every output comes from a flop, and the mean
+arrival is taken over the flops alone, so none of these figures rests on the
+SRAM's typical-only view.
+
+The functional models have no arc for ``scan_en`` or ``scan_out``, because
+``scan_en`` is held at 0 in that mode and each ``scan_out`` is gated by it.
+Time the shift mode flat, from the netlist, the SPEF and
+``onawa_pic_shift.sdc``. ``rst_n`` has a setup arc of -539.2 ps at SS and
+-336.9 ps at FF from the ``clk`` pin, and no budget, since it is asynchronous.
 
 Scan
 ----

@@ -2,52 +2,108 @@
 
 # One corner a session
 # With both corners loaded, the fast model takes the slow clock-to-output, which hides hold at the top.
-# Run this file once with CORNERS=slow and once with CORNERS=fast.
+# Run this file with CORNERS=slow, then CORNERS=fast, then CORNERS=slow VIEW_MODE=shift. The shift mode
+# needs a session of its own because OpenSTA cannot replace an input delay that has a reference pin.
 source [file join [file dirname [info script]] common.tcl]
 if {[llength $corners] != 1} {
     error "views: load exactly one corner (CORNERS=slow or CORNERS=fast)"
 }
 set corner [lindex $corners 0]
 set process [dict get {slow SS fast FF} $corner]
+set mode [setting VIEW_MODE func]
+if {$mode ni {func shift}} {
+    error "views: VIEW_MODE is func or shift, not $mode"
+}
+if {$mode eq "shift" && $corner ne "slow"} {
+    error "views: the shift mode's constraints are written at the slow corner"
+}
 set views $build/views
-file mkdir $views
+file mkdir $views $build/objects
+puts "views: $mode mode at $process into $views"
+
+# Name the generator on a view's first line
+# The committed copies keep this line, so the built file carries it too and the two stay equal.
+set generator "written by flow/views.tcl (make views)"
+proc add_header {path line} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set stream [open $path w]
+    puts $stream $line
+    puts -nonewline $stream $text
+    close $stream
+}
 
 # Load the final design
 read_db $build/6_final.odb
 set ::clock_tree_built 1
+set spef $views/${design}_$process.spef
 
 # Extract the corner's parasitics
-# The technology LEF gives the cuts no resistance, so they take the platform's values first.
-foreach layer {V1 V2 V3 V4 V5 V6 V7 V8} ohms {17.2 17.2 17.2 11.8 11.8 8.2 8.2 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# The technology LEF gives the cuts no resistance, so they take the platform's values first. The shift
+# session reads the slow session's file instead.
+if {$mode eq "func"} {
+    foreach layer {V1 V2 V3 V4 V5 V6 V7 V8} ohms {17.2 17.2 17.2 11.8 11.8 8.2 8.2 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    puts "views: writing $spef"
+    write_spef $spef
+} elseif {![file exists $spef]} {
+    error "views: $spef is missing, so run the slow session of the functional mode first"
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${design}_$process.spef
-read_spef -corner $corner $views/${design}_$process.spef
+read_spef -corner $corner $spef
 
-# Read the functional constraints without drivers
-# write_timing_model counts a port's driving cell into every arc, 25 ps on the clock alone. The
-# parasitics are read again after the SDC, whose loads the timer would otherwise miss.
-set functional [setting VIEW_SDC $root/constraints/func.sdc]
-set stream [open $functional]
+# Read the mode's constraints without drivers
+# write_timing_model counts a port's driving cell into every arc, 25 ps on the clock alone, and at the chip
+# the ports are driven by the chip's own cells. The parasitics are read again after the SDC, whose loads
+# the timer would otherwise miss.
+set constraints [setting VIEW_SDC $root/constraints/$mode.sdc]
+set stream [open $constraints]
 set text [read $stream]
 close $stream
-set stream [open $views/func_$process.sdc w]
+set undriven $build/objects/views_${mode}_$process.sdc
+set stream [open $undriven w]
 puts -nonewline $stream [regsub -all -line {^\s*set_driving_cell\s.*$} $text {}]
 close $stream
-read_sdc $views/func_$process.sdc
+read_sdc $undriven
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $views/${design}_$process.spef
+read_spef -corner $corner $spef
 
 # Write the timing model
-puts "views: writing $views/${design}_$process.lib"
-write_timing_model -scene $corner -library_name ${design}_$process -cell_name $design $views/${design}_$process.lib
+# It is written before anything else is timed. When mean_clock_arrival ran first in the same session,
+# its clock-to-output arcs came out 12 ps above the flat design's (run 11).
+if {$mode eq "func"} {
+    set model $views/${design}_$process.lib
+    puts "views: writing $model"
+    write_timing_model -scene $corner -library_name ${design}_$process -cell_name $design $model
+}
 
-# Write the abstract, netlist and constraints once
+# Give the mean clock arrival at the registers
+# The port budgets count from it, and the model's clock tree paths give only the early and late
+# extremes, so the model's header states it.
+set mean_arrival [mean_clock_arrival clk]
+puts [format "views: mean clock arrival at the registers %.1f ps" $mean_arrival]
+if {$mode eq "func"} {
+    add_header $model [format "/* Onawa-PIC timing model at %s, %s\n   mean clock arrival at the registers %.1f ps */" \
+        $process $generator $mean_arrival]
+}
+
+# Write the mode's constraints
+# The port budgets in it name the register nearest the mean clock arrival at the slow corner.
 if {$corner eq "slow"} {
-    puts "views: writing the abstract, netlist and constraints"
+    puts "views: writing $views/${design}_$mode.sdc"
+    write_sdc -no_timestamp $views/${design}_$mode.sdc
+}
+
+# Write the abstract, netlist and layout once
+if {$corner eq "slow" && $mode eq "func"} {
+    puts "views: writing $views/$design.lef"
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    add_header $views/$design.lef "# Onawa-PIC abstract, $generator"
+
+    puts "views: writing $views/$design.v"
     set physical {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
@@ -55,5 +111,10 @@ if {$corner eq "slow"} {
         }
     }
     write_verilog -remove_cells $physical $views/$design.v
-    write_sdc -no_timestamp $views/$design.sdc
+
+    # Copy the layout
+    # cp copies what a link to the GDS points at, where Tcl's file copy would copy the link itself.
+    puts "views: copying $build/6_final.gds to $views/$design.gds"
+    file delete $views/$design.gds
+    exec cp $build/6_final.gds $views/$design.gds
 }
