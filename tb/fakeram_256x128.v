@@ -1,5 +1,12 @@
 // SRAM macro model
 
+`ifdef ONAWA_STALL_CHECK
+// Stalled cycles, marked by the top-level bench
+package onawa_stall_check;
+  bit stalled = 1'b0;
+endpackage
+`endif
+
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -34,10 +41,11 @@ module fakeram_256x128 (
 
 `ifdef ONAWA_STALL_CHECK
   // Refuse an access in a stalled cycle
-  // The top-level bench marks the cycles in which the global stall is high. Every chip enable must
-  // carry the stall, so a read there would repeat one that has already been taken.
+  // The top-level bench marks the cycles in which the global stall is high, in a package so that the
+  // model also builds without the bench. Every chip enable must carry the stall, so a read there would
+  // repeat one that has already been taken.
   always @(posedge clk) begin
-    if (onawa_pic_tb.sram_stalled && ce_in !== 1'b0)
+    if (onawa_stall_check::stalled && ce_in !== 1'b0)
       $error("%m: macro accessed in a stalled cycle (ce_in = %b)", ce_in);
   end
 `endif

@@ -967,6 +967,9 @@ module onawa_pic_tb;
   // the models read it steady at the rising one.
   always @(negedge clk) begin
     sram_stalled = live && high_run >= 4 && s_seg_tready === 1'b0;
+`ifdef ONAWA_STALL_CHECK
+    onawa_stall_check::stalled = sram_stalled;
+`endif
     if (sram_stalled)
       sram_stalled_cycles++;
   end
