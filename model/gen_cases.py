@@ -99,6 +99,55 @@ def step_scale(value, address=0, extra=0):
     return model.config_beat(OP_SCALE, address, (extra << 16) | value)
 
 
+# Opacity classes
+# Four quads of entries, side by side in one word of each bank, take the opacity from 0 to one step
+# above it, from 0 to 1.0, from 1.0 to 0 and from 1.0 to one step below. Their colours are emissive.
+CLASS_ROW = 20
+CLASS_COLUMN = 16
+CLASS_QUADS = [((0, 0, 0, 1), (200, 120, 40)), ((0, 0, 0, 255), (90, 200, 30)),
+               ((255, 255, 255, 0), (60, 70, 220)), ((255, 255, 255, 254), (250, 160, 90))]
+
+
+def leading_zeros(value):
+    return 15 - model.msb(value)
+
+
+def class_entries():
+    entries = [row[:] for row in BASE_ENTRIES]
+    for quad, (alphas, colour) in enumerate(CLASS_QUADS):
+        value = colour[0] | (colour[1] << 8) | (colour[2] << 16)
+        for corner, alpha in enumerate(alphas):
+            i = CLASS_ROW + (corner >> 1)
+            j = CLASS_COLUMN + 2 * quad + (corner & 1)
+            entries[i][j] = (alpha << 24) | value
+    return entries
+
+
+def opacity_classes(entries):
+    # Sort every fraction pair of the quads, and of those that straddle two of them, by the leading
+    # zeros of t and of a
+    candidates = {(kind, zeros): [] for kind in ("t", "a") for zeros in range(16)}
+    for j in range(CLASS_COLUMN, CLASS_COLUMN + 2 * len(CLASS_QUADS) - 1):
+        for fi in range(64):
+            for fj in range(64):
+                front, back = (CLASS_ROW << 6) | fi, (j << 6) | fj
+                taps = tuple(entries[CLASS_ROW + di][j + dj] for di in (0, 1) for dj in (0, 1))
+                a = model.bilinear(taps, fi, fj)[3]
+                if 0 < a < model.ONE:
+                    candidates["t", leading_zeros(model.ONE - a)].append((front, back))
+                    candidates["a", leading_zeros(a)].append((front, back))
+    return candidates
+
+
+def step_for(rng, scale, kind, zeros):
+    # Keep k n below 16 for t, so that a' does not saturate, and a' above zero for a small a
+    if kind == "t":
+        k = rng.uniform(1 / 32, min(4.0, 14 / (zeros + 1)))
+    else:
+        k = rng.uniform(0.5, 4.0)
+    return min(255, max(1, round(k * (1 << 17) / scale)))
+
+
 def word_reader(bank, word, entry, fraction_front=0, fraction_back=0):
     i, j = model.entry_coordinates(bank, word, entry)
     return (i << 6) | fraction_front, (j << 6) | fraction_back
@@ -435,6 +484,25 @@ def case_emissive(rays):
                 lane.forced.append((rng.randrange(0, 416), rng.randrange(320, 416), step))
         while any(lane.forced for lane in case.lanes):
             case.segment()
+
+    # Visit every leading-zero class of t and of a on both lanes
+    # Scales with low bits set give k values between the steps of the ratio.
+    entries = class_entries()
+    table = model.table_from_entries(entries)
+    bank_word = ((CLASS_ROW >> 1) << 3) | (CLASS_COLUMN >> 3)
+    for bank in range(4):
+        case.send_all(write_word((bank << 8) | bank_word, table[bank][bank_word]))
+    candidates = opacity_classes(entries)
+    for scale in [rng.randrange(0x0400, 0x1000), rng.randrange(0x1000, 0x2000),
+                  rng.randrange(0x2000, 0x8000), rng.randrange(0x8000, 0x10000)]:
+        case.send(step_scale(scale))
+        for lane in case.lanes:
+            for kind in ("t", "a"):
+                for zeros in range(1, 16):
+                    front, back = rng.choice(candidates[kind, zeros])
+                    lane.forced.append((front, back, step_for(rng, scale, kind, zeros)))
+        while any(lane.forced for lane in case.lanes):
+            case.segment()
     return case
 
 
@@ -603,27 +671,46 @@ def case_reset_mid(rays):
     for _ in range(3 * rays):
         case.segment()
 
-    active = [[s for s in range(rays) if case.model.slots[lane][s].state == model.ACTIVE]
-              for lane in range(2)]
     case.reset()
 
-    # Continue some old rays without a first flag, start the others afresh
+    # Send a segment without a first flag to every slot of both lanes, which reset has left idle
+    # An old ray goes on where it stopped. A slot without one gets a new ray's second segment.
     for slot in range(rays):
-        replace = [None, None]
-        for lane in range(2):
-            ray = case.lanes[lane].slots[slot]
-            if slot in active[lane] and slot % 2 == 0 and ray is not None:
-                replace[lane] = case.lanes[lane].emit(ray)
-                case.lanes[lane].abandon(slot)
-            else:
-                case.lanes[lane].abandon(slot)
-        case.segment(replace=tuple(replace))
+        replace = []
+        for lane in case.lanes:
+            ray = lane.slots[slot]
+            if ray is None or ray.sent == 0:
+                ray = lane.new_ray(slot)
+                ray.sent = 1
+            replace.append(lane.emit(ray))
+            lane.abandon(slot)
+        assert not case.segment(replace=tuple(replace))
+    assert case.model.protocol_errors == 2 * rays
     case.send(upper(staged, staged_word))
     for lane in case.lanes:
         lane.forced.append(word_reader(staged >> 8, staged & 0xFF, rng.randrange(4)) + (0x20,))
     for _ in range(30 * rays):
         case.segment()
     case.drain()
+
+    # Leave every slot busy for the next reset, and end on lane 1 alone
+    # Lane 0 starts rays on entries of zero opacity, which stay active. Lane 1 starts rays on opaque
+    # entries, which reach the threshold at once and are terminated. The empty beats let the bench
+    # drain lane 0 first, so that only lane 1 holds beats when the stream ends.
+    for _ in range(48):
+        case.send(model.segment_beat())
+    regions = [(0, 319), (56 * 64, 63 * 64 - 1)]
+    for slot in range(rays):
+        replace = []
+        for lane, region in zip(case.lanes, regions):
+            ray = lane.new_ray(slot)
+            ray.length = 2
+            lane.forced.append((rng.randint(*region), rng.randint(*region), 0x20))
+            replace.append(lane.emit(ray))
+        events = case.segment(replace=tuple(replace))
+        assert [(lane, kind) for lane, kind, _ in events] == [(1, "notice")], events
+    assert all(slot.state == model.ACTIVE for slot in case.model.slots[0])
+    assert all(slot.state == model.TERMINATED for slot in case.model.slots[1])
     return case
 
 

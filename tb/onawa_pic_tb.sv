@@ -13,11 +13,18 @@ module onawa_pic_tb;
   localparam longint CYCLE_LIMIT = 1000000;
   localparam int ERROR_LIMIT = 10;
   localparam int SWEEP_OFFSETS = 30;
+  localparam int FINAL_HOLD_CYCLES = 48;
+  localparam int RAYS = 12;
+  localparam int COUNTER_MAX = 65535;
 
   localparam int STREAM_NONE = 0;
   localparam int STREAM_PRE = 1;
   localparam int STREAM_MAIN = 2;
   localparam int STREAM_SCRATCH = 3;
+  localparam int STREAM_COUNT = 4;
+
+  localparam int COUNT_PROTOCOL = 0;
+  localparam int COUNT_CRC = 1;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -100,6 +107,9 @@ module onawa_pic_tb;
   bit gaps_allowed;
   bit checking;
   bit ready_force;
+  bit ready_hold;
+  int count_kind;
+  int count_len;
   logic [31:0] rng_drive;
   logic [31:0] rng_ready;
 
@@ -218,11 +228,33 @@ module onawa_pic_tb;
     return crc;
   endfunction
 
+  // Build a beat that a status counter must count, from its index alone, so that a held beat stays the same
+  function automatic logic [103:0] count_beat(input int index);
+    logic [31:0] word;
+    logic [79:0] body;
+    logic [15:0] tag0;
+    logic [15:0] tag1;
+    word = xorshift(32'(index) * 32'h9e3779b9 + 32'h6a09e667);
+
+    // Flip one CRC bit of a random packet, with random lane flags
+    if (count_kind == COUNT_CRC) begin
+      body = {word[3:0], word[31:20], xorshift(word), word ^ 32'h5a5a5a5a};
+      return {1'b0, word[6:1], 1'b1, crc16(body) ^ (16'h0001 << (index % 16)), body};
+    end
+
+    // Give both lanes a slot of RAYS or above, with either lane bit and random flags
+    tag0 = {word[8], word[18:9], 5'(RAYS + int'(word[4:0]) % (32 - RAYS))};
+    tag1 = {word[19], word[29:20], 5'(RAYS + int'(word[24:20]) % (32 - RAYS))};
+    return {1'b0, word[31:30], 1'b1, word[5:4], 1'b1, 1'b0, tag1, word[7:0], word[23:0], tag0, word[15:8],
+            word[31:8]};
+  endfunction
+
   function automatic logic [103:0] beat_at(input int sel, input int index);
     case (sel)
       STREAM_PRE: return pre_beats[index];
       STREAM_MAIN: return beats[index];
       STREAM_SCRATCH: return scratch[index];
+      STREAM_COUNT: return count_beat(index);
       default: return 104'd0;
     endcase
   endfunction
@@ -319,6 +351,7 @@ module onawa_pic_tb;
       STREAM_PRE: stream_len = n_pre;
       STREAM_MAIN: stream_len = n_beats;
       STREAM_SCRATCH: stream_len = 2;
+      STREAM_COUNT: stream_len = count_len;
       default: stream_len = 0;
     endcase
     ptr = 0;
@@ -404,8 +437,16 @@ module onawa_pic_tb;
   endtask
 
   // wait for every expected output, then flush and compare the counters
+  // With back-pressure the stream ends with m_pix_tready low, so that the last rays fill the queues and
+  // drain from there.
   task automatic drain_and_check();
     bit saved;
+    if (ready_mode == READY_RANDOM) begin
+      ready_hold = 1'b1;
+      repeat (FINAL_HOLD_CYCLES)
+        next_cycle();
+      ready_hold = 1'b0;
+    end
     while (!outputs_complete())
       next_cycle();
     saved = ready_force;
@@ -455,6 +496,31 @@ module onawa_pic_tb;
     drain_and_check();
   endtask
 
+  // Drive one status counter past 65,535 after the case, which must leave it there without a dip
+  task automatic run_saturation(input int kind);
+    count_kind = kind;
+    n_pix[0] = 0;
+    n_pix[1] = 0;
+    n_term[0] = 0;
+    n_term[1] = 0;
+    if (kind == COUNT_CRC) begin
+      count_len = COUNTER_MAX + 9;
+      expected_crc_drops = COUNTER_MAX;
+      $display("onawa_pic_tb: cycle %0d, %0d packets with a bad CRC from %0d crc drops", cycle_count, count_len,
+               stat_crc_drops);
+    end else begin
+      count_len = (COUNTER_MAX + 17) / 2;
+      expected_protocol_errors = COUNTER_MAX;
+      $display("onawa_pic_tb: cycle %0d, %0d beats with two bad slots from %0d protocol errors", cycle_count,
+               count_len, stat_protocol_errors);
+    end
+    gaps_allowed = 1'b0;
+    select_stream(STREAM_COUNT, 1'b1);
+    send_stream();
+    drain_and_check();
+    gaps_allowed = 1'b1;
+  endtask
+
   task automatic run_reset_mid();
     int reset_point;
     int extra;
@@ -485,6 +551,7 @@ module onawa_pic_tb;
   task automatic run_reset_sweep();
     int offset;
     int gap;
+    int stalled;
     bit saved;
     $display("onawa_pic_tb: cycle %0d, pre-reset stream of %0d beats", cycle_count, n_pre);
     send_stream();
@@ -533,6 +600,22 @@ module onawa_pic_tb;
       send_stream();
       drain_and_check();
     end
+
+    // Replay the stream unchecked with m_pix_tready low until the input stalls, so that reset meets a beat
+    // in the output register, one in the skid register and a full queue. m_pix_tdata must hold through it.
+    select_stream(STREAM_MAIN, 1'b0);
+    ready_hold = 1'b1;
+    stalled = 0;
+    while (stalled < 8) begin
+      next_cycle();
+      stalled = s_seg_tready === 1'b0 ? stalled + 1 : 0;
+    end
+    $display("onawa_pic_tb: cycle %0d, sweep %0d: reset with the queues full after %0d beats", cycle_count,
+             SWEEP_OFFSETS + 2, ptr);
+    pulse_reset(STREAM_MAIN, 1'b1);
+    ready_hold = 1'b0;
+    send_stream();
+    drain_and_check();
   endtask
 
   // sustained back-pressure
@@ -670,6 +753,9 @@ module onawa_pic_tb;
     gaps_allowed = 1'b1;
     checking = 1'b0;
     ready_force = 1'b0;
+    ready_hold = 1'b0;
+    count_kind = COUNT_PROTOCOL;
+    count_len = 0;
     cycle_count = 0;
     adv_count = 0;
     low_run = 0;
@@ -776,6 +862,10 @@ module onawa_pic_tb;
       run_sustained();
     else
       run_plain();
+    if (test_name == "tags")
+      run_saturation(COUNT_PROTOCOL);
+    else if (test_name == "stress")
+      run_saturation(COUNT_CRC);
 
     // throughput of the segment phase
     if (test_name == "workload" && ready_mode == READY_ALWAYS) begin
@@ -831,7 +921,9 @@ module onawa_pic_tb;
   always @(negedge clk) begin
     logic next;
     next = 1'b1;
-    if (!ready_force) begin
+    if (ready_hold)
+      next = 1'b0;
+    else if (!ready_force) begin
       case (ready_mode)
         READY_RANDOM: begin
           // Pick high or random phases below the target share, and low, pulse or random phases above it.
@@ -1087,9 +1179,6 @@ module onawa_pic_tb;
             fail($sformatf("m_pix_tdata changed from %020h to %020h before its transfer", prev_pix_tdata,
                            m_pix_tdata));
         end
-        if (m_pix_tvalid === 1'b0 && pix_seen && m_pix_tdata !== prev_pix_tdata)
-          fail($sformatf("m_pix_tdata changed from %020h to %020h while m_pix_tvalid is low", prev_pix_tdata,
-                         m_pix_tdata));
         for (int lane = 0; lane < 2; lane++)
           if (m_term_valid[lane] === 1'b0 && m_term_tag[16 * lane +: 16] !== prev_term_tag[16 * lane +: 16])
             fail($sformatf("m_term_tag of lane %0d changed from %04h to %04h between notices", lane,
@@ -1101,6 +1190,11 @@ module onawa_pic_tb;
       if (m_pix_tvalid === 1'b1)
         pix_seen = 1'b1;
     end
+
+    // Hold m_pix_tdata while m_pix_tvalid is low, through a reset too
+    if (pix_seen && m_pix_tvalid === 1'b0 && m_pix_tdata !== prev_pix_tdata)
+      fail($sformatf("m_pix_tdata changed from %020h to %020h while m_pix_tvalid is low", prev_pix_tdata,
+                     m_pix_tdata));
 
     prev_live = live;
     prev_pix_tvalid = m_pix_tvalid;

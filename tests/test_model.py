@@ -196,6 +196,41 @@ class CaseTest(unittest.TestCase):
                         self.assertGreaterEqual(index - last_seen[key], 5, (name, index))
                     last_seen[key] = index
 
+    def test_opacity_classes(self):
+        print("cases: every leading-zero class of t and a on both lanes in emissive", flush=True)
+        onawa = model.OnawaModel()
+        seen = set()
+        for word in read_hex(os.path.join(CASES, "emissive", "beats.hex")):
+            tuser, tdata = word >> 96, word & ((1 << 96) - 1)
+            for lane in range(2):
+                if tuser & 1 or not tuser >> (1 + 3 * lane) & 1:
+                    continue
+                field = tdata >> (48 * lane) & model.MASK48
+                taps, fi, fj = model.lookup_taps(onawa.table, field & 0xFFF, field >> 12 & 0xFFF)
+                a = model.bilinear(taps, fi, fj)[3]
+                if 0 < a < model.ONE:
+                    seen.add((lane, "t", 15 - model.msb(model.ONE - a)))
+                    seen.add((lane, "a", 15 - model.msb(a)))
+            onawa.beat(tuser, tdata)
+        missing = [(lane, kind, zeros) for lane in range(2) for kind in ("t", "a") for zeros in range(1, 16)
+                   if (lane, kind, zeros) not in seen]
+        self.assertEqual(missing, [])
+
+    def test_reset_mid_slots(self):
+        print("cases: reset_mid starts and ends with every slot of both lanes", flush=True)
+        with open(os.path.join(CASES, "reset_mid", "beats.hex")) as handle:
+            rays = int(re.search(r"--rays (\d+)", handle.readline()).group(1))
+        beats = read_hex(os.path.join(CASES, "reset_mid", "beats.hex"))
+        for part, first in ((beats[:rays], 0), (beats[-rays:], 1)):
+            for lane in range(2):
+                slots = set()
+                for word in part:
+                    flags = word >> (97 + 3 * lane) & 7
+                    tag = word >> (48 * lane + 32) & 0xFFFF
+                    self.assertEqual((flags & 3, tag >> 15), (1 | (first << 1), lane))
+                    slots.add(tag & 31)
+                self.assertEqual(slots, set(range(rays)))
+
     def test_cases_current(self):
         print("cases: regenerate and compare with tests/cases", flush=True)
         with tempfile.TemporaryDirectory() as folder:
