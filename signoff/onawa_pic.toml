@@ -9,6 +9,19 @@ synth = "build/onawa_pic/1_synth.v"
 odb = "build/onawa_pic/6_final.odb"
 gds = "build/onawa_pic/6_final.gds"
 
+# hand-off abstract and timing models, committed as make views writes them, header lines included
+[[rebuilt]]
+committed = "views/onawa_pic.lef"
+built = "build/onawa_pic/views/onawa_pic.lef"
+
+[[rebuilt]]
+committed = "views/onawa_pic_SS.lib"
+built = "build/onawa_pic/views/onawa_pic_SS.lib"
+
+[[rebuilt]]
+committed = "views/onawa_pic_FF.lib"
+built = "build/onawa_pic/views/onawa_pic_FF.lib"
+
 # functional mode
 [[mode]]
 name = "func"
