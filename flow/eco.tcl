@@ -68,6 +68,50 @@ repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 12] -skip_buffering
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 5] -setup_margin [setting ECO_HOLD_SETUP_MARGIN 10] \
     -max_passes 200000 -verbose
 
+# Repair the clock tree's slew
+# Routed without the tree's non-default rule, the gated clock of u_lane0.u_lookup.u_gate_hold ran 37 um
+# from its ICGx2 to the root buffer of its branch, and the slew reached 75.8 ps at SS against the tree's
+# limit of 60 ps (run 14). Every cell that drives a tree pin over 55 ps at SS takes the next stronger cell
+# of its family, up to three steps.
+set clock_slew_target [setting ECO_CLOCK_SLEW 55]
+set clock_families {
+    ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+for {set step 1} {$step <= 3} {incr step} {
+    set drivers {}
+    foreach pin [clock_tree_pins] {
+        set slew 0.0
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [[lindex [$pin vertices] end] slew_scenes_string $edge [get_scenes slow] max 0 3])}]
+        }
+        if {$slew <= $clock_slew_target} continue
+        if {[get_property $pin direction] eq "output"} {
+            set driver [get_cells -of_objects $pin]
+        } else {
+            set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        }
+        if {$driver ne ""} { dict set drivers [get_full_name $driver] $slew }
+    }
+    if {![dict size $drivers]} break
+    dict for {name slew} $drivers {
+        set master [get_property [get_cells $name] ref_name]
+        if {![regexp {^(ICG|BUF)(x[0-9a-z]+)(_ASAP7_75t_(L|R|SL))$} $master -> family size suffix]} {
+            puts [format "eco: clock slew %.1f ps behind %s (%s), which has no stronger cell here" $slew $name $master]
+            continue
+        }
+        set sizes [dict get $clock_families $family]
+        set index [lsearch -exact $sizes $family$size]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            puts [format "eco: clock slew %.1f ps behind %s (%s), which has no stronger cell here" $slew $name $master]
+            continue
+        }
+        set stronger [lindex $sizes [expr {$index + 1}]]$suffix
+        puts [format "eco: clock slew %.1f ps behind %s, %s to %s" $slew $name $master $stronger]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
+    }
+}
+
 # Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
