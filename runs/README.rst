@@ -22,6 +22,8 @@ Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Are
 10  d1fb78a   ECO (9)           +17.0     0          -8.8     -        -     -           ``r10_eco_retry.rst``
 11  8cc3832   sign-off (10)     +1.6      0          +5.2     0        0     13,981 (8)  ``r11_clean_signoff.rst``
 12  8e92abc   sign-off (11)     +1.6      0          +5.2     0        0     13,981 (8)  ``r12_signoff.rst``
+13  0f1dd16   ECO (12)          +12.5     0          +5.2     -        0     -           ``r13_eco_trial.rst``
+14  0f1dd16   sign-off (13)     +14.6     0          +2.9     0        0     13,707 (8)  ``r14_rebuild.rst``
 === ========= ================= ========= ========== ======== ======== ===== =========== ==========================
 
 (1) Synthesized netlist with an ideal clock and no wires. (2) Working tree
@@ -38,7 +40,13 @@ figures; DRC is sign-off's deck, while the ECO stage's router ended with 837
 markers of the clock nets' non-default spacing (see the record). Its verdict
 failed only on five pending rows that nothing failed any more. (11) ``make
 signoff`` after those rows were removed, on the layout of run 11: no stage's
-inputs had changed, so no stage ran again.
+inputs had changed, so no stage ran again. (12) ``flow/eco.tcl`` of 0f1dd16
+by hand on run 11's routed database with the tree's non-default rule taken
+off its nets; the flow's own figures, DRC is the router's marker count. (13)
+``make signoff`` from a clean checkout of 0f1dd16 with an empty build folder
+to the final database and views; sign-off and the own checks then ran on that
+build at f67e36e, whose flow inputs are the same. Sign-off's figures; SIGNOFF
+PASS.
 
 ``signoff.csv`` holds sign-off's figures of run 11, written by ``make signoff
 SIGNOFF_ARGS=--record``; sign-off's record check holds later runs to it.
