@@ -44,9 +44,15 @@ timing model in an OpenSTA session of its own around one instance of the
 block. It fails when a view is missing or cannot be read, when a pin is
 missing or lies on the wrong edge or layer, when a layer up to M7 is left
 open, or when a port group breaks its budget. Its logs are in
-``build/onawa_pic/logs``. The figures below come from the views that ``make views`` wrote from the final database of run 11
-(``build/onawa_pic/6_final.odb``, built by ``make signoff`` from commit
-8cc3832), as ``make read-views`` printed them.
+``build/onawa_pic/logs``. The figures below come from the views that ``make
+views`` wrote from the final database of run 15 (``build/onawa_pic/6_final.odb``,
+built by ``make signoff`` from a clean checkout of commit 255984c, release 1.0),
+as ``make read-views`` printed them.
+
+The abstract and the two timing models are also committed in ``views/``, as
+``make views`` writes them with their header lines. Sign-off's rebuilt check
+compares them with the views of every ``make signoff``, and in run 15 the
+three were identical to the files just built.
 
 Placement and pins
 ------------------
@@ -118,9 +124,9 @@ must feed the block at least that densely, because a feed at a single narrow
 point crowds the current into the strap beside it (5.8% of drop on the same
 layout in run 9, against 2.2% with the pads).
 
-The sign-off of run 12 gives 114.7 mW for the workload's segment phase at
+The sign-off of run 15 gives 114.2 mW for the workload's segment phase at
 the typical corner, 54.7 mW of it in the SRAMs and 12.7 mW in the clock, and
-a static drop of 2.15% on ``VDD`` and 2.15% on ``VSS`` with the pads above.
+a static drop of 2.17% (15.2 mV) with the pads above.
 Take these figures as estimates, since the SRAM's power comes from its
 Liberty view and the stated 4 mW and not from a model of the array.
 
@@ -138,13 +144,13 @@ clock at that mean arrival after the block's ``clk`` pin.
 =============================================== ========== ==========
 Clock insertion after the ``clk`` pin           SS         FF
 =============================================== ========== ==========
-mean arrival at the registers (model's header)  599.7 ps   365.6 ps
-model's early clock tree path                   482.1 ps   295.0 ps
-model's late clock tree path                    629.3 ps   382.8 ps
+mean arrival at the registers (model's header)  601.2 ps   365.1 ps
+model's early clock tree path                   479.0 ps   291.9 ps
+model's late clock tree path                    634.1 ps   384.8 ps
 =============================================== ========== ==========
 
 A tree builder that balances the block by the midpoint of its clock tree paths
-would clock the block's registers 44 ps late at SS and 27 ps late at FF
+would clock the block's registers 45 ps late at SS and 27 ps late at FF
 against that mean, so take the mean from the header of each model.
 
 ``rst_n`` is asynchronous and is synchronized inside. Hold it low for at
@@ -179,96 +185,96 @@ must end 10 ps before it, and no output may change within 10 ps after it.
    * - segment inputs
      - 400 ps
      - setup
-     - 342.7 ps
-     - 178.0 ps
+     - 322.1 ps
+     - 168.7 ps
      - at most 570 ps
    * -
      -
      - hold
-     - -131.6 ps
-     - -62.0 ps
+     - -113.9 ps
+     - -57.3 ps
      - at most -10 ps
    * - ``s_seg_tready``
      - 400 ps
      - clock-to-output
-     - 217.3 ps
-     - 107.3 ps
+     - 201.1 ps
+     - 100.7 ps
      - at most 570 ps
    * -
      -
      - earliest change
-     - 215.6 ps
-     - 106.3 ps
+     - 198.4 ps
+     - 99.7 ps
      - at least 10 ps
    * - notices
      - 400 ps
      - clock-to-output
-     - 168.7 ps
-     - 84.1 ps
+     - 184.5 ps
+     - 92.9 ps
      - at most 570 ps
    * -
      -
      - earliest change
-     - 110.4 ps
-     - 55.6 ps
+     - 117.3 ps
+     - 60.5 ps
      - at least 10 ps
    * - status counters
      - 400 ps
      - clock-to-output
-     - 161.8 ps
-     - 80.8 ps
+     - 158.6 ps
+     - 78.4 ps
      - at most 570 ps
    * -
      -
      - earliest change
-     - 124.5 ps
-     - 62.0 ps
+     - 121.6 ps
+     - 59.8 ps
      - at least 10 ps
    * - ``m_pix_tready``
      - 450 ps
      - setup
-     - 315.0 ps
-     - 187.1 ps
+     - 327.9 ps
+     - 191.7 ps
      - at most 520 ps
    * -
      -
      - hold
-     - -126.6 ps
-     - -76.5 ps
+     - -127.5 ps
+     - -77.3 ps
      - at most -10 ps
    * - pixel stream
      - 450 ps
      - clock-to-output
-     - 320.2 ps
-     - 166.2 ps
+     - 350.6 ps
+     - 178.9 ps
      - at most 520 ps
    * -
      -
      - earliest change
-     - 112.2 ps
-     - 61.7 ps
+     - 111.0 ps
+     - 61.1 ps
      - at least 10 ps
    * - ``scan_in``
      - 200 ps
      - setup
-     - 247.8 ps
-     - 117.6 ps
+     - 240.9 ps
+     - 112.5 ps
      - at most 770 ps
    * -
      -
      - hold
-     - -146.0 ps
-     - -65.7 ps
+     - -135.9 ps
+     - -62.2 ps
      - at most -10 ps
 
 The segment inputs are ``s_seg_tdata``, ``s_seg_tuser`` and ``s_seg_tvalid``,
 the notices ``m_term_valid`` and ``m_term_tag``, the status counters
 ``stat_crc_drops`` and ``stat_protocol_errors``, and the pixel stream
 ``m_pix_tdata`` and ``m_pix_tvalid``. Every group meets its limit at both
-corners. The least room is on the hold side at FF, where the notices change
-55.6 ps after the mean arrival, 45.6 ps clear of their limit. On the setup
-side the pixel stream's clock-to-output at SS is the tightest, 199.8 ps inside
-its limit. No port path passes through an SRAM, since every input is captured
+corners. The least room is on the hold side at FF, where the segment inputs
+must hold until 57.3 ps before the mean arrival, 47.3 ps clear of their
+limit. On the setup side the pixel stream's clock-to-output at SS is the
+tightest, 169.4 ps inside its limit. No port path passes through an SRAM, since every input is captured
 by a flop or a clock gate and every output comes from a flop, and the mean
 arrival is taken over the flops alone, so none of these figures rests on the
 SRAM's typical-only view.
@@ -276,8 +282,8 @@ SRAM's typical-only view.
 The functional models have no arc for ``scan_en`` or ``scan_out``, because
 ``scan_en`` is held at 0 in that mode and each ``scan_out`` is gated by it.
 Time the shift mode flat, from the netlist, the SPEF and
-``onawa_pic_shift.sdc``. ``rst_n`` has a setup arc of -539.2 ps at SS and
--336.9 ps at FF from the ``clk`` pin, and no budget, since it is asynchronous.
+``onawa_pic_shift.sdc``. ``rst_n`` has a setup arc of -546.4 ps at SS and
+-341.0 ps at FF from the ``clk`` pin, and no budget, since it is asynchronous.
 
 Scan
 ----

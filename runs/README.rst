@@ -24,6 +24,7 @@ Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Are
 12  8e92abc   sign-off (11)     +1.6      0          +5.2     0        0     13,981 (8)  ``r12_signoff.rst``
 13  0f1dd16   ECO (12)          +12.5     0          +5.2     -        0     -           ``r13_eco_trial.rst``
 14  0f1dd16   sign-off (13)     +14.6     0          +2.9     0        0     13,707 (8)  ``r14_rebuild.rst``
+15  255984c   release (14)      +14.6     0          +2.6     0        0     13,707 (8)  ``r15_closing_release.rst``
 === ========= ================= ========= ========== ======== ======== ===== =========== ==========================
 
 (1) Synthesized netlist with an ideal clock and no wires. (2) Working tree
@@ -46,7 +47,9 @@ off its nets; the flow's own figures, DRC is the router's marker count. (13)
 ``make signoff`` from a clean checkout of 0f1dd16 with an empty build folder
 to the final database and views; sign-off and the own checks then ran on that
 build at f67e36e, whose flow inputs are the same. Sign-off's figures; SIGNOFF
+PASS. (14) ``make signoff`` from a clean checkout of 255984c, release 1.0,
+then ``signoff run --release`` on the same build. Sign-off's figures; SIGNOFF
 PASS.
 
-``signoff.csv`` holds sign-off's figures of run 11, written by ``make signoff
+``signoff.csv`` holds sign-off's figures of run 15, written by ``make signoff
 SIGNOFF_ARGS=--record``; sign-off's record check holds later runs to it.

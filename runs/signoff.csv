@@ -4,16 +4,16 @@ onawa_pic,bench_notice_latency_cycles,23
 onawa_pic,bench_segment_phase_end_ns,10055.5
 onawa_pic,bench_segment_phase_start_ns,2056.5
 onawa_pic,bench_segments_per_cycle,2
-onawa_pic,cell_area_um2,13981
+onawa_pic,cell_area_um2,13706.6
 onawa_pic,core_area_um2,42591.1
 onawa_pic,die_area_um2,44681.3
 onawa_pic,excepted_endpoints,4
 onawa_pic,exceptions,6
-onawa_pic,hold_slack_ns,0.005246
+onawa_pic,hold_slack_ns,0.002586
 onawa_pic,max_delays_ns,0.2
 onawa_pic,period_ns,1
-onawa_pic,power_mw,114.724
-onawa_pic,setup_slack_ns,0.001615
+onawa_pic,power_mw,114.198
+onawa_pic,setup_slack_ns,0.014629
 onawa_pic,synth_cells,88045
 onawa_pic,timed_endpoints,41636
-onawa_pic,wire_length_um,494269
+onawa_pic,wire_length_um,484224
