@@ -68,7 +68,8 @@ kit's LEF files, the same that give the 11,082.8 um2 above.
 
 The figures here are from ``make unit-size`` on the synthesized netlist of
 run 11 (commit 8cc3832, ``RAYS`` = 12), the netlist that runs 11 and 12 signed
-off. It took 3 s and 0.2 GB.
+off. It took 3 s and 0.2 GB. The synthesized netlist of run 15 (release 1.0)
+is byte for byte the same file, and the script prints the same table for it.
 
 =============== ======== ======== ======== ======== =======
 Unit            Lane 0   Lane 0   Lane 1   Lane 1   Flops

@@ -56,7 +56,8 @@ Closed:
 - Constraints by mode, synthesis, floorplan, power grid, scan swap and
   stitching, port buffers, placement within 5% of the period at SS.
 - CI (`.ci/run`, which calls `make ci`) green from a clean clone with an empty
-  `HOME` in {CI_TIME} (commit {CI_COMMIT}).
+  `HOME` in 15 min 7 s (commit b38dd64, which builds the flow and bench of
+  release 1.0).
 - RTL freeze at commit 33d1043, with the outline of 366.12 x 122.04 um
   (`doc/specification.rst`, RTL freeze), now a locked goal.
 - Clock tree without a non-default rule, routing with no overflow and 0
