@@ -146,6 +146,10 @@ Release bars, ``signoff run --release`` on the same build (in full in
 record check compared the run's figures with the ``runs/signoff.csv`` that
 ``--record`` had just written, within its 2%.
 
+``signoff run signoff/onawa_pic.toml --only drc --seed 2 -j 4`` on the same
+build drew another 97 of the 481 windows and passed (``PASS  drc  3 of 3 items
+passed, 977 s``).
+
 Worst paths
 -----------
 

@@ -90,10 +90,10 @@ Open (none of these fails a check; each is a weakness to know):
   seventh (7/102) changes one only when a segment breaks the five-beat
   spacing of the interface, which the block does not check and whose outcome
   the specification leaves open.
-- Sign-off's DRC deck runs on a draw of 97 of the die's 481 windows. Draws
-  with `--seed 2` and `--seed 3` passed on run 11's layout; how much of the
-  die the draws cover together was not established, and no other draw ran on
-  this layout. The router's own check (0 markers in both routing stages) is
+- Sign-off's DRC deck runs on a draw of 97 of the die's 481 windows. On run
+  15's layout the default draw and a draw with `--seed 2` passed (`signoff run
+  --only drc --seed 2`, 16 min); how much of the die the draws cover together
+  was not established. The router's own check (0 markers in both routing stages) is
   the full-die figure. `drt::check_drc` on the whole die needed more than
   46 GB and was not used.
 - The ECO stage keeps its clear-and-retry loop for DRT-1231, which has not
