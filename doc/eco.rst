@@ -124,6 +124,12 @@ at once and built their XOR trees apart from release 1.0's, and the check's
 SAT step stops at 50,000 conflicts. The item is a tool row in
 ``signoff/pending``, and ``eco/register_equiv.py`` (``make
 eco1-register-equiv``) proves the registers equal by SAT without a limit.
+Run 19 tried the check again with no change, and found that release 1.0's
+sources give release 1.0's netlist byte for byte through the same synthesis
+recipe, so the trees change with the patched design that synthesis maps as a
+whole. ``eco/syndrome_trees.py`` (``make eco1-syndrome-trees``) shows 4 to 12
+of each tree's 35 to 48 XOR cells alike in the two netlists, and proves the 16
+next states equal as parities of the same flip-flops.
 
 Verification
 ------------

@@ -8,7 +8,8 @@ ECO1_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(ECO1)/logs/$(basena
 ECO1_SETTING_NAMES := ECO1_HOLD_MARGIN ECO1_HOLD_SETUP_MARGIN
 ECO1_SETTINGS = $(FLOW_SETTINGS) $(foreach name,$(ECO1_SETTING_NAMES),$(name)=$($(name)))
 
-.PHONY: eco1-source eco1-synth eco1 eco1-final eco1-views eco1-function eco1-sustained eco1-register-equiv
+.PHONY: eco1-source eco1-synth eco1 eco1-final eco1-views eco1-function eco1-sustained eco1-register-equiv \
+	eco1-syndrome-trees
 
 # Patch a copy of the sources
 # The copy is made again on every run. Later stages hash its content, so they run again only when it changes.
@@ -83,6 +84,11 @@ eco1-sustained: eco1-source
 eco1-register-equiv: $(ECO1)/1_synth.v $(ECO1)/6_final.odb
 	python3 eco/register_equiv.py $(ECO1)/1_synth.v $(ECO1)/6_final.v 'u_ingress.centre_syndrome*' \
 	  --work $(ECO1)/register_equiv
+
+# Compare the shapes of the syndrome registers' XOR trees in release 1.0's and the patched RTL's netlists,
+# and prove their next states equal as parities
+eco1-syndrome-trees: $(ECO1)/1_synth.v $(NETLIST)
+	python3 eco/syndrome_trees.py $(NETLIST) $(ECO1)/1_synth.v 'u_ingress.centre_syndrome*'
 
 # Sign off release 1.1, then run the own checks on its layout in the patched copy
 signoff-eco1: eco1-views $(ECO1)/1_synth.v

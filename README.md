@@ -115,11 +115,18 @@ Still open:
 
 - Release 1.1's equiv check: six `u_ingress.centre_syndrome` registers are
   undecided (tool row in `signoff/pending`, three attempts in
-  `runs/r18_release_1_1.rst`). `make eco1-register-equiv`
+  `runs/r18_release_1_1.rst`, tried again with the same outcome in run 19,
+  `runs/r19_equiv_retry.rst`). `make eco1-register-equiv`
   (`eco/register_equiv.py`) proves all 16 syndrome registers of the ECO's
   netlist equal to the resynthesized patched RTL's; it failed on a netlist
-  with two syndrome inputs swapped. `rtl`, which compares the ECO's netlist
-  with the patched RTL, passed.
+  with two syndrome inputs swapped. `make eco1-syndrome-trees`
+  (`eco/syndrome_trees.py`) proves the same 16 as parities in seconds and
+  counts how alike the trees are (4 to 12 of 35 to 48 XOR cells); it failed
+  on a swapped and on an inverted netlist. Run 19 also showed that release
+  1.0's sources give release 1.0's netlist byte for byte through release
+  1.1's synthesis recipe, so the trees change with the patch, which synthesis
+  maps with the rest of the flat design. `rtl`, which compares the ECO's
+  netlist with the patched RTL, passed.
 - Sign-off's frozen check accepts no `except` entry for the added cells,
   since adding cells changes none of the kept items and an entry that matches
   nothing fails (run 17d). The added cells are listed by the ECO stage in
@@ -155,6 +162,7 @@ where they are missing.
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for the patched copy of release 1.1 (with a second mutant draw), the sustained run on both RTLs, synthesis through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make place`, `make final` | release 1.0's flow stage by stage, into `build/onawa_pic/` |
 | `make eco1-source`, `make eco1`, `make eco1-final` | the patched copy, release 1.1's ECO stage and final stage, into `build/onawa_pic_eco1/` |
+| `make eco1-register-equiv`, `make eco1-syndrome-trees` | the two own proofs of the syndrome registers that equiv leaves undecided (SAT, 30 minutes; parities, seconds) |
 | `make signoff` | release 1.0's stages and views and its `signoff run`, then release 1.1's ECO, views and `signoff run`, the read-back of its views, the own checks on its layout, its worst-path lists and the proof of the registers that equiv leaves undecided (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `NUM_CORES` sets the threads; 1 h 22 min on 12 threads after run 16's build before the register proof (30 min) was added, 20 GB at each ECO stage) |
 | `make own-checks` | scan shift, four-state reset check, sustained run on the final netlist, SLVT share, utilization, stall and broadcast slack, clock skew and tree slew |
 | `make views`, `make read-views` | the hand-off views, and their read-back against the port budgets |
