@@ -10,7 +10,8 @@ XCHECK_DESIGNS ?= rtl $(CHECK_BUILD)/1_synth.v $(CHECK_NETLIST)
 SUSTAINED_NETLIST ?= $(CHECK_NETLIST)
 SUSTAINED_JOBS ?= $(NUM_CORES)
 
-.PHONY: own-checks scan-shift xcheck sustained sustained-netlist vt-mix utilization stall-slack clock-skew worst-paths
+.PHONY: own-checks scan-shift xcheck sustained sustained-netlist vt-mix utilization stall-slack clock-skew worst-paths \
+	drc-draws
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -76,4 +77,24 @@ worst-paths:
 	    $(if $(CHECK_SPEF),WORST_PATHS_SPEF=$(CHECK_SPEF)) WORST_PATHS_OUT=$(CHECK_LOGS)/worst_paths_$$corner.txt \
 	    $(CHECK_OPENROAD) -log $(CHECK_LOGS)/worst_paths_$$corner.log scripts/worst_paths.tcl || status=1; \
 	done; \
+	exit $$status
+
+# Further DRC draws on a build that sign-off has judged, and the windows that the draws cover together
+# Sign-off's DRC runs on a draw of the die's windows, and --seed draws others. Each draw has a folder of
+# its own; the full run's folder, build/signoff/$(DRC_CONFIG), holds the default draw and is read first.
+DRC_CONFIG ?= $(DESIGN)
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9
+DRC_JOBS ?= $(NUM_CORES)
+DRC_GDS ?= build/$(DRC_CONFIG)/6_final.gds
+PYTHON_EXE ?= python3
+
+drc-draws:
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	    --out build/signoff/drc_$(DRC_CONFIG)_seed$$seed || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(DRC_GDS) --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  build/signoff/$(DRC_CONFIG) \
+	  $(foreach seed,$(DRC_SEEDS),build/signoff/drc_$(DRC_CONFIG)_seed$(seed)) || status=1; \
 	exit $$status

@@ -139,10 +139,15 @@ Still open:
 - Mutant draws 4 to 8 leave seven survivors on both releases, the same
   mutants each time, argued in `tb/README.rst` (release 1.1's in the patched
   copy, results in `doc/eco.rst`, Verification). Every draw passes its bars.
-- Sign-off's DRC deck runs on a draw of 97 of the die's 481 windows. The
-  default draw passed on both releases; how much of the die the draws cover
-  together was not established. The router's own check (0 markers in every
-  routing stage) is the full-die figure.
+- Sign-off's DRC deck runs on a draw of 97 of the die's 481 windows. Run 20
+  (`runs/r20_drc_draws.rst`) ran seeds 2 to 17 on both releases, and every
+  draw passed. Together with the default draw they checked 324 of the 481
+  windows, the same ones on both releases (`make drc-draws`,
+  `scripts/drc_windows.py`). The other 157 were never drawn: 30 lie wholly
+  over SRAMs, 76 partly, and 51 over no SRAM, 45 of them in the three top
+  rows of windows. The draws favour the dense logic between the banks, so
+  more seeds add few windows (the last eight added 32). The router's own
+  check (0 markers in every routing stage) is the full-die figure.
 - Both ECO stages keep the clear-and-retry loop for DRT-1231, which has not
   been triggered since run 11.
 - The design has 88,045 synthesized cells against the statement of work's
@@ -162,6 +167,7 @@ where they are missing.
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for the patched copy of release 1.1 (with a second mutant draw), the sustained run on both RTLs, synthesis through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make synth`, `make place`, `make final` | release 1.0's flow stage by stage, into `build/onawa_pic/` |
 | `make eco1-source`, `make eco1`, `make eco1-final` | the patched copy, release 1.1's ECO stage and final stage, into `build/onawa_pic_eco1/` |
+| `make drc-draws` | further DRC draws (`DRC_SEEDS`, default 2 to 9) on a build that `make signoff` has judged, each in its own folder, and the windows that they and the default draw check together (`DRC_CONFIG=onawa_pic_eco1` for release 1.1) |
 | `make eco1-register-equiv`, `make eco1-syndrome-trees` | the two own proofs of the syndrome registers that equiv leaves undecided (SAT, 30 minutes; parities, seconds) |
 | `make signoff` | release 1.0's stages and views and its `signoff run`, then release 1.1's ECO, views and `signoff run`, the read-back of its views, the own checks on its layout, its worst-path lists and the proof of the registers that equiv leaves undecided (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `NUM_CORES` sets the threads; 1 h 22 min on 12 threads after run 16's build before the register proof (30 min) was added, 20 GB at each ECO stage) |
 | `make own-checks` | scan shift, four-state reset check, sustained run on the final netlist, SLVT share, utilization, stall and broadcast slack, clock skew and tree slew |
