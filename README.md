@@ -108,7 +108,7 @@ Closed in release 1.1:
   1.0's byte for byte, and sign-off's rebuilt check holds all five files.
 
 - CI (`.ci/run`, which calls `make ci`) green from a clean clone of commit
-  67fb033 with an empty `HOME` in 15 min 18 s, with release 1.1's function
+  0999c5b with an empty `HOME` in 14 min 54 s, with release 1.1's function
   checks, second mutant draw and sustained run.
 
 Still open:
