@@ -18,7 +18,10 @@ draw:
 
 ``make drc-draws DRC_CONFIG=onawa_pic_eco1 DRC_SEEDS="2 3 ... 17"``
 (``scripts/checks.mk``) runs the same commands into
-``build/signoff/drc_CONFIG_seedN`` and then the count below.
+``build/signoff/drc_CONFIG_seedN`` and then the count below. It was run once
+on the same build with ``DRC_CONFIG=onawa_pic_eco1 DRC_SEEDS=2 DRC_JOBS=6``,
+passed, and counted the 158 windows of the default draw and seed 2 that the
+hand-run draws give.
 
 Every draw passed
 -----------------
