@@ -181,10 +181,11 @@ read-views:
 # Every part runs before the verdict. The stages run one at a time, since an ECO stage's detailed route
 # takes 20 GB and each signoff run up to 15 GB. SIGNOFF_ARGS=--record writes each run's figures to
 # runs/signoff.csv. SIGNOFF_CORES sets the jobs of each signoff run, while NUM_CORES stays pinned for the
-# stages, whose results depend on it.
+# stages, whose results depend on it. Its default of 6 keeps two signoff runs within 48 GB: release 1.2's
+# run peaked at 15.2 GB with 6 jobs in run 21, and each further job adds a timing session of about 2.2 GB.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 2
-SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_CORES ?= 6
 signoff:
 	$(MAKE) --no-print-directory final eco1-final eco2-final $(ECO1)/1_synth.v
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-release-1-0 signoff-eco1 signoff-eco2
