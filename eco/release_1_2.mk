@@ -5,6 +5,7 @@ ECO2_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(ECO2)/logs/$(basena
 ECO2_SETTING_NAMES := ECO2_SPARE_PITCH ECO2_SPARE_REACH
 ECO2_SETTINGS = $(FLOW_SETTINGS) $(foreach name,$(ECO2_SETTING_NAMES),$(name)=$($(name)))
 ECO2_SPARES := $(ECO2)/reports/spares.txt
+ECO2_TREE_LOG := $(ECO2)/logs/6_final_tree.log
 
 ECO2_SOURCE := $(ECO2)/src
 
@@ -37,8 +38,8 @@ $(ECO2)/5_eco.odb: $(ECO2)/stamps/eco.sum
 	  $(ECO1_CLOCK_SHIFT)
 	openroad -python -no_init -exit eco/wire_changes.py $(ECO1)/5_eco.odb $@ $(ECO2)/reports/wire_changes.txt
 
-# Fill, stream and extract as release 1.0 does, then draw the spares
-eco2-final: $(ECO2)/6_final.odb
+# Fill, stream and extract as release 1.0 does, then draw the spares and judge the tree without them
+eco2-final: $(ECO2)/6_final.odb $(ECO2_TREE_LOG)
 
 $(ECO2)/stamps/final.sum: flow/final.tcl eco/spare_picture.tcl $(FLOW_HELPERS) $(ECO2)/5_eco.odb FORCE
 	$(call inputs_hash,flow/final.tcl eco/spare_picture.tcl $(FLOW_HELPERS) $(ECO2)/5_eco.odb $(FLOW_SDC),$(FLOW_SETTINGS))
@@ -47,6 +48,13 @@ $(ECO2)/6_final.odb: $(ECO2)/stamps/final.sum
 	BUILD_DIR=$(ECO2) $(ECO2_TIME) $(OPENROAD) -log $(ECO2)/logs/6_final.log flow/final.tcl
 	BUILD_DIR=$(ECO2) SPARE_REPORT=$(ECO2_SPARES) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -threads $(NUM_CORES) -log $(ECO2)/logs/spare_picture.log eco/spare_picture.tcl
+
+# The final stage's tree report counts the spare flops, whose clock pins are tied, as flops without a
+# clock. eco/spare_tree.tcl judges the tree again with the spare report read, in a log of its own, and
+# writes no database, so neither the stage nor its stamp changes.
+$(ECO2_TREE_LOG): $(ECO2)/6_final.odb $(ECO2_SPARES) eco/spare_tree.tcl scripts/spare_cells.tcl scripts/clock_skew.tcl
+	BUILD_DIR=$(ECO2) SPARE_REPORT=$(ECO2_SPARES) $(OPENROAD) -log $@.part eco/spare_tree.tcl
+	mv $@.part $@
 
 # Views, with functional models that carry the scan_en arcs
 eco2-views: $(ECO2)/6_final.odb
