@@ -202,7 +202,20 @@ the ``scan_en`` arcs of the release's timing models in :doc:`integration`.
 
 ``make eco2-final`` fills, streams and extracts with release 1.0's final
 script and draws ``6_final_spares.png``, the routed layout with a mark at each
-group, and a close view of one group (``eco/spare_picture.tcl``). ``make
+group, and a close view of one group (``eco/spare_picture.tcl``). Release
+1.0's final script ends with release 1.0's tree report, which counts every flop
+without a clock, so on release 1.2 its log prints ``clock_skew: MISS 96 flops
+see no clock`` for the spare flops and the stage goes on, since that report
+judges nothing there. ``make eco2-final`` therefore also runs
+``eco/spare_tree.tcl``, which times the final database on its extraction as the
+final script does, reads the spare report, and judges the tree with the
+listed spare flops left out (``logs/6_final_tree.log``): every listed flop in
+the design and without a clock, no other flop without one, and the skew,
+port-register and slew limits of the final script. It writes no database, and
+it fails on any miss. It failed on a spare report without the line of
+``spare_g017_flop`` (``flop spare_g017_flop sees no clock and is not listed``,
+``MISS 1 flops see no clock``) and on one with a flop that the layout does not
+hold (``spare flop spare_g999_flop is not in the design``). ``make
 eco2-views`` writes the views, replaces the functional models with ones that
 carry the ``scan_en`` arcs, and copies the spare report to
 ``views/onawa_pic_spares.txt`` in the build folder. The committed copy is
