@@ -34,6 +34,7 @@ Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Are
 21a (19)      ECO 1.2 (20)      -         -          -        -        126   -           ``r21_release_1_2.rst``
 21b (19)      ECO 1.2 (20)      +14.8     0          +9.0     -        0     -           ``r21_release_1_2.rst``
 21  0a31690   release 1.2 (21)  +14.8     0          +9.0     0        0     13,829 (8)  ``r21_release_1_2.rst``
+22  4b8ba0f   all three (22)    +14.8     0          +9.0     0        0     13,829 (8)  ``r22_one_command.rst``
 === ========= ================= ========= ========== ======== ======== ===== =========== ==========================
 
 (1) Synthesized netlist with an ideal clock and no wires. (2) Working tree
@@ -74,7 +75,11 @@ with none. (21) A clean checkout of a637566 built to release 1.1's final
 stage, then ``make signoff`` at 31ec210, whose release 1.2 stage ran out of
 memory, and release 1.2's stages and sign-off by hand with the steps of ``make
 signoff-eco2`` at b8c514a; ``--release`` at 0a31690. Sign-off's figures of
-release 1.2.
+release 1.2. (22) ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` as one
+command on a clean checkout of 4b8ba0f with an empty build folder, 4 h 40 min;
+every database and view equal to run 21's, the same three verdicts and
+``runs/signoff.csv`` written again byte for byte; ``--release`` on release
+1.2 at 4b8ba0f. The figures are release 1.2's.
 
-``signoff.csv`` holds sign-off's figures of releases 1.0 and 1.1 from run 18, which run 21 wrote again unchanged, and of release 1.2 from run 21, written by ``make signoff
+``signoff.csv`` holds sign-off's figures of releases 1.0 and 1.1 from run 18, which runs 21 and 22 wrote again unchanged, and of release 1.2 from run 21, which run 22 wrote again unchanged, written by ``make signoff
 SIGNOFF_ARGS=--record``; sign-off's record check holds later runs to it.

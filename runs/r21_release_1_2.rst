@@ -185,7 +185,10 @@ ECO stage time and peak         11.1 min, 20.2 GB         11.2 min, 20.0 GB
 =============================== ========================= =========================
 
 Sign-off counts 1,071 more logic cells than in release 1.1 for 960 added
-cells; how its count treats tie cells and buffers was not examined. The
+cells; how its count treats tie cells and buffers was not examined here.
+Run 22 found that the count is of each configuration's ``synth`` netlist, so
+it holds none of the spares (``r22_one_command.rst``, Sign-off's logic-cell
+count). The
 worst setup path at SS and the worst hold paths at FF are release 1.1's
 (``runs/excerpts/worst_paths_r21.txt``).
 

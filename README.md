@@ -16,9 +16,9 @@ flat as one level, `onawa_pic`.
 
 | Release | What it is | Commit | Run | Verdict |
 |---|---|---|---|---|
-| 1.0 | the first hand-off | 255984c | 15, again in 18 and 21 | **signed off**: SIGNOFF PASS, `--release` passed |
-| 1.1 | 1.0's layout with the segment spacing check, a functional ECO (`doc/eco.rst`) | 886aab3 | 18, again in 21 | **not signed off**: SIGNOFF OPEN on one tool row, `--release` fails |
-| 1.2 | 1.1's layout with spare cells and `scan_en` arcs in its models, no change of function (`doc/eco.rst`, Release 1.2 spare cells) | 0a31690 | 21 | **signed off**: SIGNOFF PASS (30 passed), and `--release` passed (31) |
+| 1.0 | the first hand-off | 255984c | 15, again in 18, 21 and 22 | **signed off**: SIGNOFF PASS, `--release` passed |
+| 1.1 | 1.0's layout with the segment spacing check, a functional ECO (`doc/eco.rst`) | 886aab3 | 18, again in 21 and 22 | **not signed off**: SIGNOFF OPEN on one tool row, `--release` fails |
+| 1.2 | 1.1's layout with spare cells and `scan_en` arcs in its models, no change of function (`doc/eco.rst`, Release 1.2 spare cells) | 0a31690 | 21, again in 22 | **signed off**: SIGNOFF PASS (30 passed), and `--release` passed (31) |
 
 Release 1.2's equivalence is proved by sign-off against release 1.1's final
 netlist, the netlist that it starts from, and its `rtl` check compares it with
@@ -28,28 +28,31 @@ registers undecided (a tool row in `signoff/pending`), and it rests on the
 project's two proofs, `eco/register_equiv.py` and `eco/syndrome_trees.py`
 (`doc/eco.rst`, Sign-off).
 
-Run 21 (`runs/r21_release_1_2.rst`) built the three releases from a clean
-checkout with an empty build folder and signed them off with `--record`:
-release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF OPEN on its tool row, and
-release 1.2 SIGNOFF PASS. Release 1.2 was finished by hand with the steps of
-`make signoff-eco2` on the same build, after the first `make signoff` ran out
-of memory in its spare stage (the record says how). `signoff run
-signoff/onawa_pic_eco2.toml --release` on the same build at 0a31690, the
-commit that holds run 21's `runs/signoff.csv`, gave SIGNOFF PASS with 31 checks passed, the record check among them, so release 1.2 is signed off.
+Run 22 (`runs/r22_one_command.rst`) rebuilt and signed off the three
+releases with one command, `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`,
+on a clean checkout of 4b8ba0f with an empty build folder and an empty
+`HOME`, in 4 h 40 min: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF OPEN on
+its tool row alone, release 1.2 SIGNOFF PASS with every own check passing.
+Every stage database and view equals run 21's byte for byte (the dates in
+SPEF and GDS aside), and the run wrote `runs/signoff.csv` again unchanged.
+`signoff run signoff/onawa_pic_eco2.toml --release` on the same build at
+4b8ba0f, which holds that record, gave SIGNOFF PASS with 31 checks passed, as
+in run 21 (`runs/r21_release_1_2.rst`) at 0a31690.
 
 ## Targets
 
 Each figure names the run that made it (`runs/`; sign-off's recorded figures
-are in `runs/signoff.csv`).
+are in `runs/signoff.csv`). Run 22 at 4b8ba0f gave every release 1.2 figure
+below again, from databases equal to run 21's.
 
-| Target | Specification | Release 1.0 (run 15) | Release 1.2 (run 21) |
+| Target | Specification | Release 1.0 (run 15) | Release 1.2 (runs 21 and 22) |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C | 1.0 GHz | setup +14.6 ps at SS (func), +150.2 ps (shift) | setup +14.8 ps at SS (func), +150.2 ps (shift) |
 | Hold | met at every corner | +2.6 ps at FF, +11.6 at TT, +20.1 at SS | +9.0 ps at FF, +14.8 at TT, +23.8 at SS |
 | Throughput | 2 segments a cycle | 2.000 (`+test=workload`) | 2.000 |
 | Notice latency | at most 24 cycles | 23 | 23 |
 | Sustained back-pressure run | 25% ready, bit-exact, configuration errors counted | 243,784 cycles, every pixel bit-exact, 1,723 of 8,761 packets corrupted and counted (final netlist) | 246,989 cycles, every pixel bit-exact, 1,723 corrupted packets and 1,453 spacing and 420 other protocol errors counted (final netlist) |
-| Cells | about 50,000, `RAYS` from 12 to 24 | 88,045 synthesized, 81,044 logic cells at `RAYS` = 12, the lowest setting | 82,024 logic cells in sign-off's count (80,953 in release 1.1) after 960 spare and tie cells were added |
+| Cells | about 50,000, `RAYS` from 12 to 24 | 88,045 synthesized, 81,044 logic cells at `RAYS` = 12, the lowest setting | 82,024 logic cells in sign-off's count, which is of release 1.1's final netlist and holds no spare (80,953 for release 1.1, of its synthesis netlist); release 1.2's final netlist has 82,792 by the same rule (run 22) |
 | Outline | 3:1 at 54% starting utilization, die 44,680 to 44,682 um2 | 366.12 x 122.04 um (44,681 um2), 54.07% | the same outline and floorplan |
 | SLVT share | at most 32% of cells | 15.16% | 15.00% |
 | Skew | within 80 ps | 58.6 ps; tree slew 50.1 ps at SS against 60 | 58.5 ps; tree slew 50.2 ps at SS |
@@ -61,11 +64,17 @@ are in `runs/signoff.csv`).
 | ECO changes | cells moved 0 (own goal) | - | 960 added, 0 moved, 0 resized, 0 removed, 194 nets rerouted; every register's clock within 0.43 ps of release 1.1 |
 | Abstract | unchanged for the chip | the LEF | release 1.0's LEF byte for byte |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (run 15; again in runs 18 and 21) | SIGNOFF PASS, 30 passed |
-| Release | `signoff run --release`, nothing open | SIGNOFF PASS | SIGNOFF PASS, 31 passed (run 21, at 0a31690) |
+| Release | `signoff run --release`, nothing open | SIGNOFF PASS | SIGNOFF PASS, 31 passed (run 21 at 0a31690, run 22 at 4b8ba0f) |
 
 ## Closed and open
 
 Closed in release 1.2:
+
+- One `make signoff` from a clean checkout rebuilt and judged all three
+  releases (run 22).
+- Release 1.2's final tree is judged with the spare report read
+  (`eco/spare_tree.tcl`, `logs/6_final_tree.log`), since release 1.0's final
+  script counts the tied spare flops as flops without a clock.
 
 - Spare cells: 96 groups placed by query on release 1.1's routed database,
   legalized into free sites with every other cell locked, tie nets routed with
@@ -84,19 +93,18 @@ Still open:
 
 - Release 1.1's equiv tool row: six syndrome registers undecided by sign-off's
   SAT limit (`signoff/pending`; runs 18, 19 and 21).
-- `make signoff` of the release commit has not run as one command; its parts
-  ran on run 21's build (`runs/r21_release_1_2.rst`).
 - Sign-off's DRC deck judges a draw of 97 of the 481 windows. On release
-  1.2 the default draw and seeds 2 to 5 all passed and checked 244 windows
-  together; 35 of the 96 spare groups have cells in the other 237, listed in
-  run 21's record (`make eco2-drc-draws`).
+  1.2 the default draw and seeds 2 to 17 all passed and checked 326 windows
+  together (releases 1.0 and 1.1: 324); 18 of the 96 spare groups have cells
+  in the other 155, listed in run 22's record (`make eco2-drc-draws`).
 - The detailed router moved the wires of three clock nets beside the tie nets
   (arrivals within 0.43 ps), as release 1.1's stage moved two.
 - The design has 88,045 synthesized cells against the estimate of about
   50,000, at the lowest `RAYS` setting (`doc/floorplan.rst`, Cells by unit).
 - The duplicates tool lists repeats of release 1.0's and 1.1's stage scripts
-  in release 1.2's; they are stamp inputs of the earlier releases and were
-  left in place.
+  in release 1.2's, and `eco/spare_tree.tcl` repeats seven lines of the
+  final script's timing set-up; those scripts are stamp inputs of the earlier
+  releases and were left in place.
 
 ## Using the repository
 
@@ -109,14 +117,16 @@ module (`$PYTHON_EXE`), Python 3, GNU `patch` and GNU `time`. CI installs
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for release 1.1's patched copy (with a second mutant draw), the sustained run on both RTLs, synthesis through placement, `signoff run --early` and the floorplan check |
-| `make signoff` | every stage of the three releases and their views, each release's `signoff run`, the read-back of release 1.1's and 1.2's views, the own checks on their layouts and the proof of release 1.1's syndrome registers, every stage built one at a time and then two releases judged at a time (`SIGNOFF_JOBS`, 2; `SIGNOFF_CORES` sets each signoff run's jobs); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `NUM_CORES` sets the threads (12 for the committed views) |
-| `make final`, `make eco1-final`, `make eco2-final` | release 1.0's flow, release 1.1's ECO and release 1.2's spare stage, each to its final database, into `build/onawa_pic`, `build/onawa_pic_eco1` and `build/onawa_pic_eco2` |
+| `make signoff` | every stage of the three releases and their views, each release's `signoff run`, the read-back of release 1.1's and 1.2's views, the own checks on their layouts and the proof of release 1.1's syndrome registers, every stage built one at a time and then two releases judged at a time (`SIGNOFF_JOBS`, 2; `SIGNOFF_CORES`, 6, sets each signoff run's jobs), peaking at 38.9 GB in run 22; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `NUM_CORES` sets the threads (12 for the committed views) |
+| `make final`, `make eco1-final`, `make eco2-final` | release 1.0's flow, release 1.1's ECO and release 1.2's spare stage, each to its final database (release 1.2's with its tree log), into `build/onawa_pic`, `build/onawa_pic_eco1` and `build/onawa_pic_eco2` |
 | `make views`, `make eco1-views`, `make eco2-views`, `make read-views` | the hand-off views of each release, and their read-back against the port budgets (`READ_VIEWS_SCAN_EN=1` for release 1.2's models) |
 | `make own-checks` | scan shift, four-state reset check, sustained run on the final netlist, SLVT share, utilization, stall and broadcast slack, clock skew and tree slew; with `CHECK_SPARES` naming a spare report, the scan and tree checks hold its spare flops off the chains and the clock, and `make spare-distance` runs too |
 | `make spare-distance` | the distance from every logic cell to the nearest spare of each kind (limit 30 um), and each listed spare's master, place, dont_touch, tied inputs and open output |
 | `make drc-draws`, `make eco2-drc-draws` | further DRC draws of sign-off's deck on a judged build, and the windows that the draws check together, with the spare groups in windows never drawn |
 | `make eco1-register-equiv`, `make eco1-syndrome-trees` | the two own proofs of release 1.1's syndrome registers (SAT, 30 minutes; parities, seconds) |
 | `make unit-size` | cells and area of the synthesized netlist by unit |
+| `scripts/compare_builds.py A B` | every stage database, netlist, extraction, GDS and view of two builds, file by file (dates aside) |
+| `scripts/netlist_cells.py` | netlist cells by family and master, counted as sign-off's size check counts logic cells |
 | `make sustained`, `make eco1-sustained` | the sustained back-pressure run on release 1.0's and 1.1's RTL |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
