@@ -243,4 +243,5 @@ Not run or open
 * ``eco/spare_tree.tcl`` repeats seven lines of the final script's timing
   set-up (``duplicates``), since that script is a stamp input of all three
   releases.
-* CI was not run in this run; it runs on the landed commit.
+* CI is not part of this run. ``.ci/run`` passed from a clean clone of
+  6901d19 with an empty ``HOME`` in 18 min 5 s, beside the tree log.

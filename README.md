@@ -132,7 +132,8 @@ module (`$PYTHON_EXE`), Python 3, GNU `patch` and GNU `time`. CI installs
 
 Make `build/` a link to a folder outside the checkout if you want builds to
 survive a clean clone. CI (`.ci/run`, which calls `make ci`) passed from a
-clean clone of e5bdd7c with an empty `HOME` in 15 min 58 s.
+clean clone of 6901d19 with an empty `HOME` in 18 min 5 s; the commits after
+it change only documents and run records.
 
 ## Documents
 
