@@ -86,7 +86,16 @@ proc check_clock_tree {skew_limit port_window slew_limit} {
         incr misses
         puts "clock_skew: MISS $unclocked flops see no clock"
     }
-    set macro_pins [get_pins -of_objects [get_cells -filter "is_memory==1" *] -filter "is_clock==1"]
+    set macro_arrivals {}
+    foreach pin [get_pins -of_objects [get_cells -filter "is_memory==1" *] -filter "is_clock==1"] {
+        set times [clock_arrivals $pin]
+        if {[dict size $times]} {
+            dict set macro_arrivals $pin $times
+        } else {
+            incr misses
+            puts "clock_skew: MISS SRAM clock pin [get_full_name $pin] sees no clock"
+        }
+    }
 
     # Find the registers on port paths
     # A scan enable reaches the SE pin of every flop and clock gate, which is no port path in either mode.
@@ -102,23 +111,32 @@ proc check_clock_tree {skew_limit port_window slew_limit} {
     }
 
     foreach scene $scenes {
-        # Judge skew over all flops
+        # Judge skew over every sink of the tree, flops and SRAM clock pins alike
+        # The flop mean is where the port budgets count from, and each SRAM is shown against it.
         set earliest ""
         set latest ""
         set total 0.0
-        dict for {pin corners} $arrivals {
-            set time [dict get $corners $scene]
-            set total [expr {$total + $time}]
-            if {$earliest eq "" || $time < [lindex $earliest 1]} { set earliest [list $pin $time] }
-            if {$latest eq "" || $time > [lindex $latest 1]} { set latest [list $pin $time] }
+        foreach {sinks kind} [list $arrivals flop $macro_arrivals sram] {
+            dict for {pin corners} $sinks {
+                set time [dict get $corners $scene]
+                if {$kind eq "flop"} { set total [expr {$total + $time}] }
+                if {$earliest eq "" || $time < [lindex $earliest 1]} { set earliest [list $pin $time] }
+                if {$latest eq "" || $time > [lindex $latest 1]} { set latest [list $pin $time] }
+            }
         }
         set mean [expr {$total / [dict size $arrivals]}]
         set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
         set verdict [expr {$skew > $skew_limit ? "MISS" : "ok"}]
         if {$skew > $skew_limit} { incr misses }
-        puts [format "clock_skew: %s: %d flops, mean %.1f ps, skew %.1f ps (limit %g) %s, earliest %s, latest %s" \
-            $scene [dict size $arrivals] $mean $skew $skew_limit $verdict \
-            [get_full_name [lindex $earliest 0]] [get_full_name [lindex $latest 0]]]
+        puts [format "clock_skew: %s: %d sinks (%d flops, %d SRAM clock pins), skew %.1f ps (limit %g) %s, earliest %s at %.1f ps, latest %s at %.1f ps, flop mean %.1f ps" \
+            $scene [expr {[dict size $arrivals] + [dict size $macro_arrivals]}] [dict size $arrivals] \
+            [dict size $macro_arrivals] $skew $skew_limit $verdict [get_full_name [lindex $earliest 0]] \
+            [lindex $earliest 1] [get_full_name [lindex $latest 0]] [lindex $latest 1] $mean]
+        dict for {pin corners} $macro_arrivals {
+            set time [dict get $corners $scene]
+            puts [format "clock_skew: %s: SRAM %s at %.1f ps, %+.1f ps from the flop mean" \
+                $scene [get_full_name $pin] $time [expr {$time - $mean}]]
+        }
 
         # Judge the port registers against the mean
         set worst ""
@@ -133,15 +151,6 @@ proc check_clock_tree {skew_limit port_window slew_limit} {
         if {$worst ne ""} {
             puts [format "clock_skew: %s: %d port registers, worst %+.1f ps from the mean (window %g) at %s" \
                 $scene [dict size $port_pins] [lindex $worst 1] $port_window [get_full_name [lindex $worst 0]]]
-        }
-
-        # Show the SRAM clocks beside the flops
-        foreach pin $macro_pins {
-            set times [clock_arrivals $pin]
-            if {![dict size $times]} continue
-            set time [dict get $times $scene]
-            puts [format "clock_skew: %s: SRAM %s at %.1f ps, %+.1f ps from the flop mean" \
-                $scene [get_full_name $pin] $time [expr {$time - $mean}]]
         }
     }
 
