@@ -377,19 +377,34 @@ feed_macro_buffers $free_nets $targets
 report_macro_inputs "SRAMs on the register tree"
 check_clock_tree 80 30 60
 
-# Clock the SRAMs early
+# Clock the SRAMs early, within the flops' window
 # Each SRAM input needs 50 ps of hold at every corner, more than its bank register gives at FF.
-# Each macro is clocked early by its own hold shortfall at FF plus the repair margin, which covers
-# it without hold buffers. The input paths are short, so their setup can spare the lead at SS, and
-# the read paths gain it. The margin is small, because the SDC's hold uncertainty is already 10 ps
-# and a margin of 15 ps put 13,500 hold buffers on the scan paths.
+# Each macro is clocked early by its own hold shortfall at FF plus the repair margin, but no earlier
+# than the balancing window below the latest flop at either corner, so that the skew over every sink
+# of the tree, SRAM clock pins included, stays within the flops' own. The lead comes from feeding
+# the macro's buffer higher in the tree, so its SS share is taken in the ratio of the macro's own
+# arrivals. Hold repair below covers what the bounded lead leaves, with buffers in the channels.
+# The margin is small, because the SDC's hold uncertainty is already 10 ps and a margin of 15 ps put
+# 13,500 hold buffers on the scan paths.
 set hold_margin 5
 sta::worst_slack_cmd max
+set latest {}
+foreach pin [flop_clock_pins] {
+    dict for {corner time} [clock_arrivals $pin] {
+        if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} { dict set latest $corner $time }
+    }
+}
 set targets {}
 dict for {buffer macro_pin} $macro_buffers {
-    set lead [expr {max(0.0, $hold_margin - [macro_hold $macro_pin])}]
-    puts [format "cts: [[$macro_pin getInst] getName] needs a lead of %.1f ps" $lead]
-    dict set targets $buffer [list $macro_pin [expr {[clock_arrival $macro_pin fast] - $lead}]]
+    set needed [expr {max(0.0, $hold_margin - [macro_hold $macro_pin])}]
+    set fast [clock_arrival $macro_pin fast]
+    set slow [clock_arrival $macro_pin slow]
+    set room_fast [expr {$fast - ([dict get $latest fast] - [dict get $window fast])}]
+    set room_slow [expr {($slow - ([dict get $latest slow] - [dict get $window slow])) * $fast / $slow}]
+    set lead [expr {max(0.0, min($needed, $room_fast, $room_slow))}]
+    puts [format "cts: %s needs a lead of %.1f ps at FF, has room for %.1f (FF) and %.1f (SS, in FF ps), takes %.1f ps" \
+        [[$macro_pin getInst] getName] $needed $room_fast $room_slow $lead]
+    dict set targets $buffer [list $macro_pin [expr {$fast - $lead}]]
 }
 feed_macro_buffers $free_nets $targets
 report_macro_inputs "SRAMs clocked early"
