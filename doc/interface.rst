@@ -76,9 +76,9 @@ Bits      Field
 The tag's bits [4:0] name the ray slot of the lane, and bit 15 must equal the
 lane number, so that tags are unique across the two lanes and the pixel stream
 identifies the lane. Bits [14:5] are free for the sampler's use and are
-returned unchanged. A segment whose slot is ``RAYS`` or above, or whose tag bit
-15 differs from its lane, is dropped and counted in ``stat_protocol_errors``
-(once, even if both rules are broken). ``RAYS`` is 12 in this release, so each retire queue holds 8 entries.
+returned unchanged. The pixel beat and the notice carry the tag of the segment
+that retires the ray. A segment whose slot is ``RAYS`` or above, or whose tag bit
+15 differs from its lane, is dropped and counted in ``stat_protocol_errors``. ``RAYS`` is 12 in this release, so each retire queue holds 8 entries.
 
 The sampler must keep these rules:
 
@@ -177,6 +177,8 @@ For opcodes 0x1 and 0x2 the address bits [9:8] select the bank and bits [7:0]
 the word in the bank. An address with bits [11:10] not zero is dropped and
 counted as a protocol error, and clears the staging valid bit. The address of
 opcodes 0x3 and 0x4, and payload bits [63:16] of those opcodes, are ignored.
+Threshold, step-scale and unknown-opcode packets and segment beats leave the
+staging register as it is.
 
 After reset the threshold is 0x8000 (1.0) and the step scale 0x1000 (1.0).
 Table contents survive reset. After power-up the table is undefined and must
@@ -208,7 +210,8 @@ Bits          Field
 
 A pixel beat is sent for each ray that retires, by its last flag or by
 reaching the threshold. The beats of one lane leave in the order in which its
-rays retired. The order between the two lanes is free. ``m_pix_tdata`` holds
+rays retired. The order between the two lanes follows the drain rule under
+Order of events. ``m_pix_tdata`` holds
 the last beat's value while ``m_pix_tvalid`` is low, and follows the AXI4-Stream
 rule that valid and data stay unchanged until the transfer.
 
@@ -232,8 +235,10 @@ Status counters
 with a bad address, upper halves without a matching lower half, segments with a
 bad slot or lane bit, non-first segments on an idle slot and, from release
 1.1, spacing errors. Both counters are
-zero after reset, saturate at 0xFFFF, and count each event once. A counter can
-take up to 24 cycles after the beat to show its event.
+zero after reset, saturate at 0xFFFF, and count each event once. A packet or
+segment that breaks two rules counts once. A counter can take up to 24 cycles
+after the beat to show its event, counting only edges with ``s_seg_tready``
+high, as for notices.
 
 Ray slots
 ---------
@@ -256,7 +261,8 @@ active      0       0          blends; stays active, or terminated with a
 active      0       1          blends and retires with a pixel beat (and a
                                notice if A reaches the threshold); idle
 terminated  0       any        dropped, not counted, since the sampler sends
-                               such segments before it sees the notice
+                               such segments before it sees the notice; stays
+                               terminated
 idle        0       any        dropped and counted as a protocol error
 =========== ======= ========== =================================================
 
@@ -278,7 +284,9 @@ Where requests meet on one resource, the outcome is as follows.
   packet takes a beat of its own.
 * When both lanes retire in the same cycle, both beats are queued. The queue
   that holds more entries is drained first, lane 0 on a tie. Each lane's queue
-  holds ``RAYS``/2 + 2 entries.
+  holds ``RAYS``/2 + 2 entries. A beat can wait for as long as the other
+  lane's queue holds at least as many entries, so no bound on a pixel's
+  latency is given.
 * When both lanes send a notice in the same cycle, both channels are driven in
   that cycle.
 * Segments of a terminated ray that arrive after the notice are dropped, as in
@@ -313,7 +321,8 @@ the two synchronizer edges, the delay stage and the edge that clears every
 valid bit, slot, queue, counter and setting from any start state. A reset may
 start in any cycle, also in mid-traffic. Everything in flight is then lost,
 and the sampler must start every ray again with its first flag. The table
-keeps its contents.
+keeps its contents. A table write in flight is either made in both lanes'
+tables or lost, and a word never mixes old and new entries.
 
 ``s_seg_tready`` rises at the third rising edge after ``rst_n`` rises (a fourth
 if ``rst_n`` rises close to an edge). A beat offered in that first cycle is
