@@ -369,10 +369,15 @@ estimated on M5. The SRAM clock pins are taken off the tree before it is
 built, because the tree builder would give the macros a tree of their own,
 clocked well before the flops. Each SRAM gets its own buffer beside its
 clock pin, fed from the register tree. The SRAM inputs need 50 ps of hold at
-every corner, so each macro is clocked early by its own shortfall at FF, which
-covers that without hold buffers. In run 5 the macros were clocked 25 to 74 ps
-before the flop mean at FF and 50 to 124 ps at SS. Skew over all flop clock pins must stay
-within 80 ps, as measured by ``scripts/clock_skew.tcl``.
+every corner, more than their bank registers give at FF. Each macro is clocked
+early by its own shortfall at FF, but no earlier than the balancing window
+below the latest flop (40 ps at SS, 28 ps at FF), and hold repair buffers the
+inputs for the rest. Skew over every sink of the tree, flop and SRAM clock
+pins alike, must stay within 80 ps at each corner, as measured by
+``scripts/clock_skew.tcl``. After the tree stage of run 23 the macros stood
+from 35.2 ps before to 24.3 ps after the flop mean at SS (20.1 ps before to
+16.8 ps after at FF), the skew over all 9,746 sinks was 59.5 ps at SS and
+36.8 ps at FF, and hold repair had added 2,910 buffers.
 
 Checking the floorplan
 ----------------------
@@ -457,7 +462,7 @@ the bilinear products). Before scan flops could be sized, a weak SDFHx1
 driving the interpolation fraction to all four channels gave -32.9 ps, and
 allowing its stronger twins brought that to -12.4 ps. Hold is not repaired
 here. With ideal clocks it misses by 14 ps at FF at the SRAM address inputs,
-which the clock-tree stage covers by clocking the macros early.
+which the clock-tree stage covers with a bounded lead and hold buffers.
 
 To show that the check catches a bad floorplan, one SRAM of a copy of the
 placed database was flipped (``u_lane0.u_bank1.u_macro`` to MY). The check

@@ -234,13 +234,21 @@ Liberty view and the stated 4 mW and not from a model of the array.
 Clock and reset
 ---------------
 
-``clk`` enters on the west edge. The block contains its own tree, balanced to
-within 80 ps over every flop, and clocks its SRAMs early by a few tens of ps
-so that their inputs meet hold. The port budgets of :doc:`constraints` count
-from the mean clock arrival at the registers, so when you time the block at
-the chip level, use the timing models, which carry the insertion delay, and
-balance your tree so that the registers that face the block's ports see the
-clock at that mean arrival after the block's ``clk`` pin.
+``clk`` enters on the west edge. The block contains its own tree. In the
+committed views' layouts (runs 15 to 22) it is balanced to within 58.6 ps
+over the flops, but each SRAM is clocked early by its whole hold shortfall,
+55.6 to 117.2 ps before the flop mean at SS, so the skew over every sink is at
+least 117.2 ps at SS, over the 80 ps target. The tree stage of 7bce5ba clocks
+each SRAM within the flops' spread and gives the rest of its 50 ps of input
+hold with hold buffers; its layout (run 23) has 56.1 ps over every sink at SS
+and 33.1 ps at FF, and its models' clock tree paths span 564.2 to 634.3 ps at
+SS, but it is not signed off yet and its views are not committed.
+
+The port budgets of :doc:`constraints` count from the mean clock arrival at
+the registers, so when you time the block at the chip level, use the timing
+models, which carry the insertion delay, and balance your tree so that the
+registers that face the block's ports see the clock at that mean arrival
+after the block's ``clk`` pin.
 
 =============================================== ========== ==========
 Clock insertion after the ``clk`` pin           SS         FF
