@@ -3,9 +3,9 @@
 # clock as a miss, so on release 1.2 it prints "MISS 96 flops see no clock" for the spare flops, whose
 # clock pins are tied. This session reads the final database and its extraction as the final stage
 # times them, reads the spare report, checks that every listed spare flop is in the design and sees no
-# clock, and judges the tree on the other flops with the final stage's limits. It writes nothing but its
-# log, and fails on any miss: a listed flop that is missing or clocked, an unlisted flop without a
-# clock, or a tree limit.
+# clock, and judges the tree on the other flops and the SRAM clock pins with the final stage's limits.
+# It writes nothing but its log, and fails on any miss: a listed flop that is missing or clocked, an
+# unlisted flop without a clock, or a tree limit.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. scripts clock_skew.tcl]
@@ -38,4 +38,4 @@ puts "spare_tree: $count spare cells in $spare_report, [dict size $::spare_flops
 set misses [expr {[check_spare_flops] + [check_clock_tree 80 30 60]}]
 if {$misses} { tree_failed "$misses misses" }
 puts "spare_tree: PASS, the [dict size $::spare_flops] listed spare flops see no clock and the tree on\
-    the other flops meets its limits"
+    the other flops and the SRAM clock pins meets its limits"
