@@ -35,6 +35,8 @@ Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Are
 21b (19)      ECO 1.2 (20)      +14.8     0          +9.0     -        0     -           ``r21_release_1_2.rst``
 21  0a31690   release 1.2 (21)  +14.8     0          +9.0     0        0     13,829 (8)  ``r21_release_1_2.rst``
 22  4b8ba0f   all three (22)    +14.8     0          +9.0     0        0     13,829 (8)  ``r22_one_command.rst``
+23a 605b2cc   route (23)        +14.6     -          -0.7     -        0     -           ``r23_sram_clock.rst``
+23b 7bce5ba   all three (24)    +5.5      0          +8.7     0        0     13,973 (8)  ``r23_sram_clock.rst``
 === ========= ================= ========= ========== ======== ======== ===== =========== ==========================
 
 (1) Synthesized netlist with an ideal clock and no wires. (2) Working tree
@@ -79,7 +81,15 @@ release 1.2. (22) ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` as one
 command on a clean checkout of 4b8ba0f with an empty build folder, 4 h 40 min;
 every database and view equal to run 21's, the same three verdicts and
 ``runs/signoff.csv`` written again byte for byte; ``--release`` on release
-1.2 at 4b8ba0f. The figures are release 1.2's.
+1.2 at 4b8ba0f. The figures are release 1.2's. (23) The tree stage of runs
+21 and 22 built again from a clean checkout with ``NUM_CORES=12`` and stopped
+in release 1.0's ECO stage; the route stage's figures after detailed route,
+on which the clock check of 44197bb failed (142.8 ps over all sinks at SS).
+(24) The tree stage that bounds the SRAM lead, from a clean checkout with
+``NUM_CORES=12``, to release 1.2's final database, then sign-off of each
+release with ``--only`` selections that leave out ``rebuilt`` and the function
+checks; each failed only on its goals' bench figures. Sign-off's figures of
+release 1.2; skew over all sinks 56.2 ps at SS.
 
 ``signoff.csv`` holds sign-off's figures of releases 1.0 and 1.1 from run 18, which runs 21 and 22 wrote again unchanged, and of release 1.2 from run 21, which run 22 wrote again unchanged, written by ``make signoff
 SIGNOFF_ARGS=--record``; sign-off's record check holds later runs to it.
