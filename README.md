@@ -16,9 +16,9 @@ flat as one level, `onawa_pic`.
 
 | Release | What it is | Commit | Run | Verdict |
 |---|---|---|---|---|
-| 1.0 | the first hand-off | 255984c | 15, again in 18, 21 and 22 | **signed off**: SIGNOFF PASS, `--release` passed |
+| 1.0 | the first hand-off | 255984c | 15, again in 18, 21 and 22 | **signed off**: SIGNOFF PASS, `--release` passed; misses the skew target over all sinks |
 | 1.1 | 1.0's layout with the segment spacing check, a functional ECO (`doc/eco.rst`) | 886aab3 | 18, again in 21 and 22 | **not signed off**: SIGNOFF OPEN on one tool row, `--release` fails |
-| 1.2 | 1.1's layout with spare cells and `scan_en` arcs in its models, no change of function (`doc/eco.rst`, Release 1.2 spare cells) | 0a31690 | 21, again in 22 | **signed off**: SIGNOFF PASS (30 passed), and `--release` passed (31) |
+| 1.2 | 1.1's layout with spare cells and `scan_en` arcs in its models, no change of function (`doc/eco.rst`, Release 1.2 spare cells) | 0a31690 | 21, again in 22 | **signed off**: SIGNOFF PASS (30 passed), and `--release` passed (31); misses the skew target over all sinks |
 
 Release 1.2's equivalence is proved by sign-off against release 1.1's final
 netlist, the netlist that it starts from, and its `rtl` check compares it with
@@ -39,6 +39,27 @@ SPEF and GDS aside), and the run wrote `runs/signoff.csv` again unchanged.
 4b8ba0f, which holds that record, gave SIGNOFF PASS with 31 checks passed, as
 in run 21 (`runs/r21_release_1_2.rst`) at 0a31690.
 
+Those layouts miss the 80 ps skew target once it is judged over every sink
+of the tree, since the target exempts none: their tree stage clocked each SRAM
+early by its whole hold shortfall, up to 117.2 ps before the flop mean at SS.
+Since 44197bb the clock check takes the skew over the flops and the SRAM clock
+pins, and since 7bce5ba the tree stage bounds each SRAM's lead by the flops'
+balancing window and leaves the rest of the SRAM input hold to hold buffers.
+Run 23 (`runs/r23_sram_clock.rst`) built the three releases with that tree
+stage: the skew over all sinks is 56.1 ps at SS and 33.1 ps at FF on release
+1.0's and 1.1's final layouts, and 56.2 ps and 33.1 ps on release 1.2's,
+with its spare flops held off the clock. That layout is not signed off yet:
+its views are not committed, and sign-off judged it with `--only` selections
+that leave out `rebuilt` and the function checks: every layout, deck, timing
+and equivalence check that ran passed on all three releases (release 1.1's
+equiv open on its tool row), and each run failed only on the two bench
+figures of its goals, which those selections do not measure. Release 1.2 of
+run 23 gave setup +5.5 ps at SS, hold +8.7 ps at FF, 960 cells added and 0
+moved, DRC 0 on its 97 windows. The
+committed views and `runs/signoff.csv` are still those of runs 21 and 22, so
+at this commit `make signoff` builds the new layout and its `rebuilt` checks
+fail until its views are committed.
+
 ## Targets
 
 Each figure names the run that made it (`runs/`; sign-off's recorded figures
@@ -55,7 +76,7 @@ below again, from databases equal to run 21's.
 | Cells | about 50,000, `RAYS` from 12 to 24 | 88,045 synthesized, 81,044 logic cells at `RAYS` = 12, the lowest setting | 82,024 logic cells in sign-off's count, which is of release 1.1's final netlist and holds no spare (80,953 for release 1.1, of its synthesis netlist); release 1.2's final netlist has 82,792 by the same rule (run 22) |
 | Outline | 3:1 at 54% starting utilization, die 44,680 to 44,682 um2 | 366.12 x 122.04 um (44,681 um2), 54.07% | the same outline and floorplan |
 | SLVT share | at most 32% of cells | 15.16% | 15.00% |
-| Skew | within 80 ps | 58.6 ps; tree slew 50.1 ps at SS against 60 | 58.5 ps; tree slew 50.2 ps at SS |
+| Skew | within 80 ps, over every sink | **missed**: over all sinks 142.8 ps at SS, 105.7 at TT, 85.8 at FF on the routed database of this tree stage (run 23a), the SRAM clock pins up to 117.6 ps before the flop mean; 58.6 ps over the flops alone; tree slew 50.1 ps at SS against 60 | **missed**: over all sinks at least 117.2 ps at SS (SRAM clock pins 55.6 to 117.2 ps before the flop mean, run 22); 58.5 ps over the flops alone; tree slew 50.2 ps at SS |
 | Stall and broadcast nets | no exception, slack at both corners | setup +33.3 ps at SS, hold +8.1 ps at FF | setup +33.4 ps at SS, hold +9.9 ps at FF (`runs/excerpts/stall_slack_r21.txt`) |
 | IR drop | 3% per rail, SRAMs at 4 mW | 2.17% (15.2 mV) at 114.2 mW (estimate: SRAM power from its Liberty view and 4 mW) | 2.17% (15.2 mV) at 114.2 mW (estimate) |
 | Router markers | none in any routing stage | 0 after detailed route and after the ECO stage | 0 after the spare stage |
@@ -91,6 +112,14 @@ Closed in release 1.2:
 
 Still open:
 
+- Skew: the signed-off layouts of runs 15 to 22 miss the 80 ps target over
+  all sinks (see Targets). Run 23's layout, from the tree stage of 7bce5ba,
+  meets it in every stage report (56.2 ps at SS and 33.1 ps at FF over all
+  9,746 sinks of release 1.2's final layout) but is not signed off:
+  its views are not committed, release 1.1 and 1.2 were not judged by
+  sign-off, and neither `--release` nor the own checks on release 1.2 ran.
+  The machine of run 23 took about twice run 22's time for each stage, so
+  a whole `make signoff` there would take about nine hours.
 - Release 1.1's equiv tool row: six syndrome registers undecided by sign-off's
   SAT limit (`signoff/pending`; runs 18, 19 and 21).
 - Sign-off's DRC deck judges a draw of 97 of the 481 windows. On release
@@ -120,7 +149,7 @@ module (`$PYTHON_EXE`), Python 3, GNU `patch` and GNU `time`. CI installs
 | `make signoff` | every stage of the three releases and their views, each release's `signoff run`, the read-back of release 1.1's and 1.2's views, the own checks on their layouts and the proof of release 1.1's syndrome registers, every stage built one at a time and then two releases judged at a time (`SIGNOFF_JOBS`, 2; `SIGNOFF_CORES`, 6, sets each signoff run's jobs), peaking at 38.9 GB in run 22; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `NUM_CORES` sets the threads (12 for the committed views) |
 | `make final`, `make eco1-final`, `make eco2-final` | release 1.0's flow, release 1.1's ECO and release 1.2's spare stage, each to its final database (release 1.2's with its tree log), into `build/onawa_pic`, `build/onawa_pic_eco1` and `build/onawa_pic_eco2` |
 | `make views`, `make eco1-views`, `make eco2-views`, `make read-views` | the hand-off views of each release, and their read-back against the port budgets (`READ_VIEWS_SCAN_EN=1` for release 1.2's models) |
-| `make own-checks` | scan shift, four-state reset check, sustained run on the final netlist, SLVT share, utilization, stall and broadcast slack, clock skew and tree slew; with `CHECK_SPARES` naming a spare report, the scan and tree checks hold its spare flops off the chains and the clock, and `make spare-distance` runs too |
+| `make own-checks` | scan shift, four-state reset check, sustained run on the final netlist, SLVT share, utilization, stall and broadcast slack, clock skew over every sink of the tree (flops and SRAM clock pins) and tree slew; with `CHECK_SPARES` naming a spare report, the scan and tree checks hold its spare flops off the chains and the clock, and `make spare-distance` runs too |
 | `make spare-distance` | the distance from every logic cell to the nearest spare of each kind (limit 30 um), and each listed spare's master, place, dont_touch, tied inputs and open output |
 | `make drc-draws`, `make eco2-drc-draws` | further DRC draws of sign-off's deck on a judged build, and the windows that the draws check together, with the spare groups in windows never drawn |
 | `make eco1-register-equiv`, `make eco1-syndrome-trees` | the two own proofs of release 1.1's syndrome registers (SAT, 30 minutes; parities, seconds) |
