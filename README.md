@@ -161,8 +161,10 @@ module (`$PYTHON_EXE`), Python 3, GNU `patch` and GNU `time`. CI installs
 
 Make `build/` a link to a folder outside the checkout if you want builds to
 survive a clean clone. CI (`.ci/run`, which calls `make ci`) passed from a
-clean clone of 6901d19 with an empty `HOME` in 18 min 5 s; the commits after
-it change only documents and run records.
+clean clone of 6901d19 with an empty `HOME` in 18 min 5 s. The later commits
+change the clock check and the tree stage, which `make ci` does not run (its
+placement only hashes the clock check as a stage input), besides documents
+and run records; CI has not run on them yet.
 
 ## Documents
 
