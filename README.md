@@ -49,16 +49,16 @@ Run 23 (`runs/r23_sram_clock.rst`) built the three releases with that tree
 stage: the skew over all sinks is 56.1 ps at SS and 33.1 ps at FF on release
 1.0's and 1.1's final layouts, and 56.2 ps and 33.1 ps on release 1.2's,
 with its spare flops held off the clock. That layout is not signed off yet:
-its views are not committed, and sign-off judged it with `--only` selections
+sign-off judged it with `--only` selections
 that leave out `rebuilt` and the function checks: every layout, deck, timing
 and equivalence check that ran passed on all three releases (release 1.1's
 equiv open on its tool row), and each run failed only on the two bench
 figures of its goals, which those selections do not measure. Release 1.2 of
 run 23 gave setup +5.5 ps at SS, hold +8.7 ps at FF, 960 cells added and 0
 moved, DRC 0 on its 97 windows. The
-committed views and `runs/signoff.csv` are still those of runs 21 and 22, so
-at this commit `make signoff` builds the new layout and its `rebuilt` checks
-fail until its views are committed.
+committed views are run 23b's, of all three releases (the LEF unchanged);
+`runs/signoff.csv` is still runs 21 and 22's until a whole sign-off of the
+new layout records it.
 
 ## Targets
 
@@ -116,8 +116,7 @@ Still open:
   all sinks (see Targets). Run 23's layout, from the tree stage of 7bce5ba,
   meets it in every stage report (56.2 ps at SS and 33.1 ps at FF over all
   9,746 sinks of release 1.2's final layout) but is not signed off:
-  its views are not committed, release 1.1 and 1.2 were not judged by
-  sign-off, and neither `--release` nor the own checks on release 1.2 ran.
+  release 1.1 and 1.2 were judged only by `--only` selections, and neither `--release` nor the own checks on release 1.2 ran.
   The machine of run 23 took about twice run 22's time for each stage, so
   a whole `make signoff` there would take about nine hours.
 - Release 1.1's equiv tool row: six syndrome registers undecided by sign-off's
