@@ -40,16 +40,16 @@ onawa_pic_eco2,bench_notice_latency_cycles,23
 onawa_pic_eco2,bench_segment_phase_end_ns,10055.5
 onawa_pic_eco2,bench_segment_phase_start_ns,2056.5
 onawa_pic_eco2,bench_segments_per_cycle,2
-onawa_pic_eco2,cell_area_um2,13828.7
+onawa_pic_eco2,cell_area_um2,13972.6
 onawa_pic_eco2,core_area_um2,42591.1
 onawa_pic_eco2,die_area_um2,44681.3
 onawa_pic_eco2,excepted_endpoints,4
 onawa_pic_eco2,exceptions,6
-onawa_pic_eco2,hold_slack_ns,0.009031
+onawa_pic_eco2,hold_slack_ns,0.008702
 onawa_pic_eco2,max_delays_ns,0.2
 onawa_pic_eco2,period_ns,1
-onawa_pic_eco2,power_mw,114.232
-onawa_pic_eco2,setup_slack_ns,0.014825
-onawa_pic_eco2,synth_cells,107534
+onawa_pic_eco2,power_mw,114.266
+onawa_pic_eco2,setup_slack_ns,0.005483
+onawa_pic_eco2,synth_cells,109526
 onawa_pic_eco2,timed_endpoints,41636
-onawa_pic_eco2,wire_length_um,485777
+onawa_pic_eco2,wire_length_um,490583
