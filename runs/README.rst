@@ -37,6 +37,7 @@ Run Commit    Stage reached     WNS       TNS        Hold     Overflow DRC   Are
 22  4b8ba0f   all three (22)    +14.8     0          +9.0     0        0     13,829 (8)  ``r22_one_command.rst``
 23a 605b2cc   route (23)        +14.6     -          -0.7     -        0     -           ``r23_sram_clock.rst``
 23b 7bce5ba   all three (24)    +5.5      0          +8.7     0        0     13,973 (8)  ``r23_sram_clock.rst``
+24  411ff4d   sign-off (25)     +5.5      0          +8.7     0        0     13,973 (8)  ``r24_signoff_bounded_lead.rst``
 === ========= ================= ========= ========== ======== ======== ===== =========== ==========================
 
 (1) Synthesized netlist with an ideal clock and no wires. (2) Working tree
@@ -89,7 +90,11 @@ on which the clock check of 44197bb failed (142.8 ps over all sinks at SS).
 ``NUM_CORES=12``, to release 1.2's final database, then sign-off of each
 release with ``--only`` selections that leave out ``rebuilt`` and the function
 checks; each failed only on its goals' bench figures. Sign-off's figures of
-release 1.2; skew over all sinks 56.2 ps at SS.
+release 1.2; skew over all sinks 56.2 ps at SS. (25) Run 23b's build at
+9c60c34, with its views committed: ``make signoff`` with the three signoff
+runs side by side, release 1.2's part run again alone, and ``--release`` on
+release 1.0 at fb0ecff and on release 1.2 at 411ff4d. Sign-off's figures of
+release 1.2.
 
-``signoff.csv`` holds sign-off's figures of releases 1.0 and 1.1 from run 18, which runs 21 and 22 wrote again unchanged, and of release 1.2 from run 21, which run 22 wrote again unchanged, written by ``make signoff
-SIGNOFF_ARGS=--record``; sign-off's record check holds later runs to it.
+``signoff.csv`` holds sign-off's figures of the three releases from run 24, written by ``make signoff
+SIGNOFF_ARGS=--record`` (release 1.2's by ``make signoff-eco2`` with the same argument); sign-off's record check holds later runs to it.
