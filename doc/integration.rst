@@ -29,17 +29,17 @@ Release 1.1's views are built into ``build/onawa_pic_eco1/views`` and
 committed in ``views/release_1_1``, beside release 1.0's LEF, which they share.
 The figures below are release 1.0's unless a table names release 1.1.
 
-``make read-views`` on release 1.1's views (run 18) passed in all five
-sessions. The models' headers give the same mean clock arrival as release
-1.0's (601.2 ps at SS, 365.1 ps at FF), and the tightest groups are these:
+``make read-views`` on release 1.1's committed views (run 24) passed in all
+five sessions. The models' headers give the same mean clock arrival as release
+1.0's (604.9 ps at SS, 367.6 ps at FF), and the tightest groups are these:
 
 ============================ ================= ========= ========= ===============
 Release 1.1 ports            Figure            SS        FF        Limit
 ============================ ================= ========= ========= ===============
-segment inputs               hold              -128.7 ps -61.8 ps  at most -10 ps
-pixel stream                 clock-to-output   351.2 ps  179.2 ps  at most 520 ps
-``scan_in`` (shift model)    hold              -144.3 ps -64.5 ps  at most -10 ps
-``scan_out`` (shift model)   clock-to-output   244.3 ps  133.5 ps  at most 7970 ps
+segment inputs               hold              -116.0 ps -58.9 ps  at most -10 ps
+pixel stream                 clock-to-output   344.4 ps  174.5 ps  at most 520 ps
+``scan_in`` (shift model)    hold              -139.5 ps -62.4 ps  at most -10 ps
+``scan_out`` (shift model)   clock-to-output   238.6 ps  129.9 ps  at most 7970 ps
 ============================ ================= ========= ========= ===============
 
 Release 1.2 adds spare cells and ``scan_en`` arcs to release 1.1's layout
@@ -55,7 +55,7 @@ and changes no function. For the chip, it changes the following.
 * Timing models: the functional models at SS and FF carry ``scan_en`` arcs
   (Scan enable in release 1.2, below), so the chip can time its scan-enable
   network into the block. The shift models are written as for release 1.1,
-  and differ from release 1.1's by the spares' area and by at most 1.1 ps in
+  and differ from release 1.1's by the spares' area and by at most 0.9 ps in
   any table value.
 * Abstract: unchanged. The release 1.2 LEF equals release 1.0's byte for byte.
 
@@ -103,14 +103,15 @@ of the block. It fails when a view is missing or cannot be read, when a pin is
 missing or lies on the wrong edge or layer, when a layer up to M7 is left
 open, or when a port group breaks its budget. Its logs are in
 ``build/onawa_pic/logs``. The functional figures under Port timing come from
-the views that ``make views`` wrote from the final database of run 15
-(``build/onawa_pic/6_final.odb``, built by ``make signoff`` from a clean
-checkout of commit 255984c, release 1.0), as ``make read-views`` printed them.
+the committed views of release 1.0, which ``make views`` wrote from the final
+database of run 23b (``build/onawa_pic/6_final.odb``, built from a clean
+checkout of commit 7bce5ba) and committed at 9c60c34, as ``make read-views``
+printed them in run 24 (``runs/excerpts/read_views_r24_release_1_0.txt``).
 
 The abstract and the two functional timing models are also committed in
 ``views/``, as ``make views`` writes them with their header lines. Sign-off's
 rebuilt check compares them with the views of every ``make signoff``, and in
-run 15 the three were identical to the files just built.
+run 24 the three were identical to the files just built.
 
 The shift timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,26 +135,25 @@ release 1.2, below). ``rst_n`` has the same setup arc as in the functional
 model.
 
 The read-back of the shift models gives the figures below, from the same
-final database of run 15 (commit 255984c, release 1.0), written again in the
-four sessions. Figures are moved to the mean clock arrival as in the port
+views of release 1.0 (run 24). Figures are moved to the mean clock arrival as in the port
 timing table.
 
 ============================ ================= ========= ========= ===============
 Ports                        Figure            SS        FF        Limit
 ============================ ================= ========= ========= ===============
-``scan_in``                  setup             240.9 ps  112.5 ps  at most 7970 ps
-``scan_in``                  hold              -135.9 ps -62.2 ps  at most -10 ps
-``scan_out``                 clock-to-output   244.3 ps  133.5 ps  at most 7970 ps
-``scan_out``                 earliest change   145.9 ps  78.1 ps   at least 10 ps
-``m_pix_tready``             setup             200.5 ps  116.7 ps  at most 9520 ps
+``scan_in``                  setup             237.9 ps  110.0 ps  at most 7970 ps
+``scan_in``                  hold              -139.5 ps -62.4 ps  at most -10 ps
+``scan_out``                 clock-to-output   238.6 ps  129.9 ps  at most 7970 ps
+``scan_out``                 earliest change   155.3 ps  84.5 ps   at least 10 ps
+``m_pix_tready``             setup             201.2 ps  116.2 ps  at most 9520 ps
 ============================ ================= ========= ========= ===============
 
 Every other group gives the figure of the functional model, against a setup
 limit 9,000 ps wider. The setup of ``m_pix_tready`` is shorter than in the
 functional model because fewer of its paths are checked while ``scan_en`` is
 high. The least room is again on the hold side at FF, where the segment inputs
-are 47.3 ps clear of their limit. Of the scan ports, ``scan_in`` hold at FF is
-the closest, 52.2 ps clear.
+are 47.6 ps clear of their limit. Of the scan ports, ``scan_in`` hold at FF is
+the closest, 52.4 ps clear.
 
 Placement and pins
 ------------------
@@ -225,24 +225,23 @@ must feed the block at least that densely, because a feed at a single narrow
 point crowds the current into the strap beside it (5.8% of drop on the same
 layout in run 9, against 2.2% with the pads).
 
-The sign-off of run 15 gives 114.2 mW for the workload's segment phase at
-the typical corner, 54.7 mW of it in the SRAMs and 12.7 mW in the clock, and
-a static drop of 2.17% (15.2 mV) with the pads above.
+Release 1.0's sign-off in run 24 gives 114.2 mW for the workload's segment
+phase at the typical corner, 54.7 mW of it in the SRAMs and 12.7 mW in the
+clock, and a static drop of 2.14% (15.0 mV) with the pads above.
 Take these figures as estimates, since the SRAM's power comes from its
 Liberty view and the stated 4 mW and not from a model of the array.
 
 Clock and reset
 ---------------
 
-``clk`` enters on the west edge. The block contains its own tree. In the
-committed views' layouts (runs 15 to 22) it is balanced to within 58.6 ps
-over the flops, but each SRAM is clocked early by its whole hold shortfall,
-55.6 to 117.2 ps before the flop mean at SS, so the skew over every sink is at
-least 117.2 ps at SS, over the 80 ps target. The tree stage of 7bce5ba clocks
-each SRAM within the flops' spread and gives the rest of its 50 ps of input
-hold with hold buffers; its layout (run 23) has 56.1 ps over every sink at SS
-and 33.1 ps at FF, and its models' clock tree paths span 564.2 to 634.3 ps at
-SS, but it is not signed off yet and its views are not committed.
+``clk`` enters on the west edge. The block contains its own tree, balanced
+over every sink, the flops and the eight SRAM clock pins alike. In the layout
+of the committed views (runs 23b and 24) the skew over all 9,746 sinks is
+56.1 ps at SS, 41.2 ps at TT and 33.1 ps at FF (56.2 ps at SS in release
+1.2), within the 80 ps target. The SRAM clock pins lie from 34.4 ps before to
+10.0 ps after the flops' mean arrival at SS, inside the flops' own spread;
+the rest of each SRAM's input hold is met by hold buffers on its input nets
+(:doc:`floorplan`, Clock tree plan).
 
 The port budgets of :doc:`constraints` count from the mean clock arrival at
 the registers, so when you time the block at the chip level, use the timing
@@ -253,13 +252,13 @@ after the block's ``clk`` pin.
 =============================================== ========== ==========
 Clock insertion after the ``clk`` pin           SS         FF
 =============================================== ========== ==========
-mean arrival at the registers (model's header)  601.2 ps   365.1 ps
-model's early clock tree path                   479.0 ps   291.9 ps
-model's late clock tree path                    634.1 ps   384.8 ps
+mean arrival at the registers (model's header)  604.9 ps   367.6 ps
+model's early clock tree path                   564.2 ps   343.9 ps
+model's late clock tree path                    634.3 ps   384.6 ps
 =============================================== ========== ==========
 
 A tree builder that balances the block by the midpoint of its clock tree paths
-would clock the block's registers 45 ps late at SS and 27 ps late at FF
+would clock the block's registers 5.6 ps late at SS and 3.4 ps late at FF
 against that mean, so take the mean from the header of each model.
 
 ``rst_n`` is asynchronous and is synchronized inside. Hold it low for at
@@ -294,86 +293,86 @@ must end 10 ps before it, and no output may change within 10 ps after it.
    * - segment inputs
      - 400 ps
      - setup
-     - 322.1 ps
-     - 168.7 ps
+     - 324.1 ps
+     - 170.2 ps
      - at most 570 ps
    * -
      -
      - hold
-     - -113.9 ps
-     - -57.3 ps
+     - -116.0 ps
+     - -57.6 ps
      - at most -10 ps
    * - ``s_seg_tready``
      - 400 ps
      - clock-to-output
-     - 201.1 ps
-     - 100.7 ps
+     - 197.9 ps
+     - 97.6 ps
      - at most 570 ps
    * -
      -
      - earliest change
-     - 198.4 ps
-     - 99.7 ps
+     - 194.9 ps
+     - 96.6 ps
      - at least 10 ps
    * - notices
      - 400 ps
      - clock-to-output
-     - 184.5 ps
-     - 92.9 ps
+     - 175.7 ps
+     - 87.3 ps
      - at most 570 ps
    * -
      -
      - earliest change
-     - 117.3 ps
-     - 60.5 ps
+     - 109.9 ps
+     - 55.2 ps
      - at least 10 ps
    * - status counters
      - 400 ps
      - clock-to-output
-     - 158.6 ps
-     - 78.4 ps
+     - 156.0 ps
+     - 76.7 ps
      - at most 570 ps
    * -
      -
      - earliest change
-     - 121.6 ps
-     - 59.8 ps
+     - 119.0 ps
+     - 58.1 ps
      - at least 10 ps
    * - ``m_pix_tready``
      - 450 ps
      - setup
-     - 327.9 ps
-     - 191.7 ps
+     - 321.0 ps
+     - 188.9 ps
      - at most 520 ps
    * -
      -
      - hold
-     - -127.5 ps
-     - -77.3 ps
+     - -128.8 ps
+     - -77.8 ps
      - at most -10 ps
    * - pixel stream
      - 450 ps
      - clock-to-output
-     - 350.6 ps
-     - 178.9 ps
+     - 344.4 ps
+     - 174.4 ps
      - at most 520 ps
    * -
      -
      - earliest change
-     - 111.0 ps
-     - 61.1 ps
+     - 109.3 ps
+     - 60.8 ps
      - at least 10 ps
    * - ``scan_in``
      - 200 ps
      - setup
-     - 240.9 ps
-     - 112.5 ps
+     - 237.9 ps
+     - 110.0 ps
      - at most 770 ps
    * -
      -
      - hold
-     - -135.9 ps
-     - -62.2 ps
+     - -139.5 ps
+     - -62.4 ps
      - at most -10 ps
 
 The segment inputs are ``s_seg_tdata``, ``s_seg_tuser`` and ``s_seg_tvalid``,
@@ -381,9 +380,9 @@ the notices ``m_term_valid`` and ``m_term_tag``, the status counters
 ``stat_crc_drops`` and ``stat_protocol_errors``, and the pixel stream
 ``m_pix_tdata`` and ``m_pix_tvalid``. Every group meets its limit at both
 corners. The least room is on the hold side at FF, where the segment inputs
-must hold until 57.3 ps before the mean arrival, 47.3 ps clear of their
+must hold until 57.6 ps before the mean arrival, 47.6 ps clear of their
 limit. On the setup side the pixel stream's clock-to-output at SS is the
-tightest, 169.4 ps inside its limit. No port path passes through an SRAM, since every input is captured
+tightest, 175.6 ps inside its limit. No port path passes through an SRAM, since every input is captured
 by a flop or a clock gate and every output comes from a flop, and the mean
 arrival is taken over the flops alone, so none of these figures rests on the
 SRAM's typical-only view.
@@ -391,8 +390,8 @@ SRAM's typical-only view.
 The functional models of releases 1.0 and 1.1 have no arc for ``scan_en`` or
 ``scan_out``, because ``scan_en`` is held at 0 in that mode and each
 ``scan_out`` is gated by it. Time the scan ports from the shift models (The
-shift timing models, above). ``rst_n`` has a setup arc of -546.4 ps at SS and
--341.0 ps at FF from the ``clk`` pin, and no budget, since it is asynchronous.
+shift timing models, above). ``rst_n`` has a setup arc of -554.1 ps at SS and
+-346.2 ps at FF from the ``clk`` pin, and no budget, since it is asynchronous.
 
 Scan enable in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,26 +428,26 @@ uncertainty.
 budget, ``scan_out`` on the paths that ``clk`` launches, and each arc against
 these limits. It fails when a functional model has no ``scan_en`` arc. Judged
 as an ordinary output with the arc included, ``scan_out`` would change
-318.1 ps before the mean arrival at FF, because ``scan_en`` may change right
-at it. The figures below are the read-back of release 1.2's committed models.
-Release 1.1's layout, with its functional models written again in the same
-two sessions, gives the same figures to 0.1 ps.
+320.8 ps before the mean arrival at FF, because ``scan_en`` may change right
+at the ``clk`` pin's edge and its shortest arc is 46.8 ps. The figures below
+are the read-back of release 1.2's committed models (run 24,
+``runs/excerpts/read_views_r24_release_1_2.txt``).
 
 ============================ ================= ========= ========= ===============
 Ports                        Figure            SS        FF        Limit
 ============================ ================= ========= ========= ===============
-``scan_en``                  setup             600.1 ps  398.0 ps  at most 770 ps
-``scan_en``                  hold              -214.8 ps -155.9 ps at most -10 ps
-``scan_out``, from ``clk``   clock-to-output   244.3 ps  133.5 ps  at most 770 ps
-``scan_out``, from ``clk``   earliest change   145.9 ps  78.1 ps   at least 10 ps
-``scan_en`` to ``scan_out``  longest arc       118.2 ps  69.0 ps   at most 570 ps
-``scan_en`` to ``scan_out``  shortest arc      86.6 ps   47.0 ps   at least 10 ps
+``scan_en``                  setup             610.4 ps  389.8 ps  at most 770 ps
+``scan_en``                  hold              -212.4 ps -150.4 ps at most -10 ps
+``scan_out``, from ``clk``   clock-to-output   238.8 ps  129.9 ps  at most 770 ps
+``scan_out``, from ``clk``   earliest change   155.3 ps  84.5 ps   at least 10 ps
+``scan_en`` to ``scan_out``  longest arc       114.0 ps  65.1 ps   at most 570 ps
+``scan_en`` to ``scan_out``  shortest arc      86.1 ps   46.8 ps   at least 10 ps
 ============================ ================= ========= ========= ===============
 
-The setup of ``scan_en`` at SS is the tightest, 169.9 ps inside its limit,
+The setup of ``scan_en`` at SS is the tightest, 159.6 ps inside its limit,
 because ``scan_en`` reaches the SE pins of the scan flops and clock gates
 through a buffer tree of three levels (:doc:`floorplan`, Scan). Every other
-group gives exactly the figures of release 1.1's functional model.
+group gives the figures of release 1.1's functional model within 0.3 ps.
 
 Scan
 ----
