@@ -144,10 +144,10 @@ module (`$PYTHON_EXE`), Python 3, GNU `patch` and GNU `time`. CI installs
 
 Make `build/` a link to a folder outside the checkout if you want builds to
 survive a clean clone. CI (`.ci/run`, which calls `make ci` from a clean
-checkout with an empty `HOME`) passed on cafcf98 in 1,982 s. `make ci` runs
-the flow through placement, so the tree stage and sign-off are judged by the
-runs above and not by CI. The later commits change views, the sign-off
-record, run records, documents and `scripts/signoff_excerpt.py`.
+checkout with an empty `HOME`) passed on cafcf98 in 1,982 s, and from a
+clean clone of e7a97aa with an empty `HOME` on the machine of run 24 in
+2,073 s. `make ci` runs the flow through placement, so the tree stage and
+sign-off are judged by the runs above and not by CI.
 
 ## Documents
 
